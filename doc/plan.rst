@@ -85,6 +85,10 @@ In ``shift`` the pipeline output is held inactive by ``test_mode``.
      - from the third ``pclk`` edge after the fall until the fourth edge after the rise
      - 16 ``pclk`` cycles
 
+The edge counts hold where the reset pin changes at least a setup time before a clock edge.
+A pin that changes closer to an edge than that may be seen one edge later, so in silicon each
+boundary can move by one edge.
+
 Each reset clears only its own domain.
 While a domain is in reset its ports accept nothing:
 
@@ -188,8 +192,9 @@ sub-stream (samples four apart) could not cancel it.
 
 The latency from the transmit pins to the DAC pins is 7 cycles for every word, whatever the taps or
 ``tx_valid`` (the specification's limit is 8).
-``dac_valid`` is ``tx_valid`` delayed by the same 7 cycles, and a word that entered with
-``tx_valid`` low leaves as zero codes with ``dac_valid`` low.
+``dac_valid`` is ``tx_valid`` delayed by the same 7 cycles.
+A word that entered with ``tx_valid`` low leaves as zero codes with ``dac_valid`` low, whatever its
+neighbours, although its zero samples still enter the tap sums of the valid words around it.
 
 Two tap banks, active and shadow, each hold ``4 * TAPS`` taps.
 Tap index ``k = p * TAPS + i``.
@@ -245,7 +250,9 @@ One 128-point radix-2 block-floating-point engine serves all transforms: eight f
 per capture pair (four phases of each window) and the inverse transforms of the refit.
 Mantissas are 16-bit real and imaginary parts, with one block exponent per frame.
 A radix-2 butterfly can grow a component by ``1 + sqrt(2)``, so before each stage the frame is
-shifted right by one if its peak component exceeds 13,573 and by two above 27,146.
+shifted right by one if its peak component exceeds 13,572 and by two above 27,144.
+These bounds sit one below ``32767 / (1 + sqrt(2))`` and its double, because a peak of 13,573 with
+the rounded twiddle of ``pi/4`` (5,793) reaches 32,769.
 Twiddles are 14-bit cosine and sine of ``2*pi*k/128``, ``k = 0 .. 63``, loaded over APB.
 The unit's section gives the exact butterfly arithmetic, rounding and scaling.
 
@@ -277,31 +284,63 @@ least-squares map from what was observed back to what was sent:
    A = S_yy + (lambda/4) * trace(S_yy) * I
    B = S_xy + (lambda/4) * trace(S_xy) * I
    C = B * A^-1                        (LDL^H factorisation of A, forward and back substitution)
-   Cn = C * 4 / trace(C)               (unit mean gain, so the common response is left alone)
 
 The diagonal load ``lambda = 2^-8`` keeps ``A`` invertible, and loading ``B`` by the same fraction of
 its own trace pulls the unexcited directions towards the common response rather than towards
 zero.
 So a bin excited by a single carrier, where ``S_yy`` has rank one, corrects the excited direction
-and leaves the others at unit gain.
+and leaves the others alone.
 A floor under every pivot guards the reciprocal.
+
+The correction must remove the differences between the sub-DACs and leave their common response
+alone, because the loop's residual fractional delay, the hold droop and the common bandwidth are
+not mismatch, and because the array's channel alignment assumes a fixed response.
+A common (time-invariant) response is, in polyphase form, a matrix whose wrapped diagonals are
+constant.
+The solver therefore takes the mean of each wrapped diagonal ``d`` that the filter realises and
+subtracts it:
+
+.. code-block:: text
+
+   phi[p][d](k) = exp(+2*pi*i*k*f/128),  f = floor((p + d)/4)          (-1, 0 or +1)
+   c[d](k)      = 1/4 * sum over p of C[p][(p + d) mod 4] * conj(phi[p][d](k))
+   E[p][i](k)   = (C[p][(p + j(i)) mod 4] - c[j(i)] * phi[p][j(i)](k)) / c[0]
+
+``E`` is the mismatch part of the inverse relative to the common gain ``c[0]``.
+The subtraction is exact for a common gain and first order in the common response's own
+neighbour terms, so a residual fractional loop delay near half a sample still leaves a small
+error in ``E`` (listed in the design review table).
+
 A bin whose ``trace(S_yy)`` is below the excitation threshold is flagged and keeps its previous
 solution.
-For each phase ``p`` the solver keeps the entries that the filter can realise:
-``E[p][i](k) = Cn[p][(p + j(i)) mod 4](k) - delta(j(i), 0)``.
+Bin 0 is never solved, because a DC offset on one sub-DAC appears in ``S_yy`` alone and would bias
+the taps.
+Each bin has a valid bit, cleared by the core reset and set when the bin is solved, and the number
+of valid bins is passed to the refit.
+The solution memory's content of a bin that is not valid is never used.
 
 Refit
 ~~~~~
 
-Tap ``t[p][i]`` is the time-zero coefficient of ``E[p][i]``, which the refit obtains from an
-inverse transform of the Hermitian frame of ``E[p][i]`` over the 64 bins.
-Where ``p + j(i)`` leaves the range 0 to 3, the entry couples to a sample of the next or previous
-group of four, and its coefficient is read at time +1 or -1 of the inverse transform instead of
-at time 0.
+Tap ``t[p][i]`` is the mean of ``E[p][i](k)`` over the valid bins, which the refit obtains from an inverse transform of the Hermitian frame of ``E[p][i]``:
+
+.. code-block:: text
+
+   F(k)       = E(k) for valid k in 1..63, 0 for bins that are not valid, 0 for k = 0 and 64
+   F(128 - k) = conj(F(k))
+   f(t)       = sum over k of F(k) * exp(+2*pi*i*k*t/128)
+   t[p][i]    = round(1024 * f(time) / (2 * valid_count))
+
+Every valid bin has the same weight, so a single excited bin sets the taps alone instead of being
+diluted by 63 empty ones.
+The time is 0 for an entry within the group of four (``0 <= p + j(i) <= 3``).
+An entry that reads the next group (``p + j(i) >= 4``) carries ``phi = W^-k`` and is read at time
+-1, and one that reads the previous group (``p + j(i) < 0``) is read at time +1.
 Two real frames share one complex inverse transform, so ``TAPS = 3`` takes six transforms.
-The result is rounded to 8 bits at the filter's scale of 2^-10.
-If more bins are flagged than the flag limit, or a refit tap saturates, the shadow bank is not
-swapped and status says why.
+The rounding and saturation to 8 bits at the filter's scale of 2^-10 are given in the unit's
+section.
+If more bins are flagged than the flag limit, if no bin is valid, or if a refit tap saturates, the
+shadow bank is not swapped and status says why.
 
 Sequencing
 ~~~~~~~~~~
@@ -380,7 +419,11 @@ A pulse is high for one cycle.
    * - refit
      - solver
      - ``sol_re``, ``sol_raddr[7:0]`` (``{bin, phase}``), ``sol_rdata[63:0]``
-     - one solution word, three cycles after the request
+     - one solution word, three cycles after the request, zero for a bin that is not valid
+   * - solver
+     - refit
+     - ``valid_count[6:0]``
+     - the number of valid bins after the last solve
    * - APB
      - control
      - ``reg_req`` (pulse), ``reg_write``, ``reg_addr[11:0]``, ``reg_wdata``, ``reg_strb``; back

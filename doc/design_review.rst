@@ -1,0 +1,334 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had only the requirements
+and the plan, working concrete cases through it.
+A second review of the plan added six cases.
+The changes that followed (taps on adjacent samples, the direct inverse estimate, the history
+refill rule, the pipelined DAC clear and the swap-pending rule) were reviewed again in the same way,
+with only the requirements and the changed plan.
+Each finding below gives the failing case, its severity, the fix or the reason for none, and the
+test or run that covers it.
+The last column says where that test or run stands at the commit that the README names.
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-1
+     - Only the transmit and DAC ports had budgets, so any delay on the loopback, APB and
+       interrupt ports would pass.
+     - serious
+     - The limits hold every named port at its budget in ``func``.
+     - ``sdc`` in every sign-off run and in ``--early`` in CI
+     - open
+   * - DR-2
+     - With the filter input in the history, an adaptation measured the corrected DAC and the next
+       adaptation undid the correction.
+     - serious
+     - The history records the DAC codes as sent, so the taps are absolute.
+     - bench run with two adaptations in a row
+     - open
+   * - DR-3
+     - A ``tx_valid`` or ``obs_valid`` gap inside a window shifted the history against the capture.
+     - serious
+     - The history writes every cycle, and a capture with an ``obs_valid`` gap is discarded,
+       counted and retaken.
+     - bench runs with both gaps inside a capture
+     - open
+   * - DR-4
+     - A singular ``S_xx`` (M below 4, or a narrowband carrier) blew up the pivot reciprocal and
+       swapped nonsense taps in.
+     - serious
+     - M from 8 to 64, diagonal load, pivot floor, flagged bins keep their solution, no swap when
+       too many bins are flagged or a tap saturates.
+     - bench runs with a single tone and with M = 8
+     - open
+   * - DR-5
+     - Per-phase fits could not cancel a skew, which needs corrections on all four phases.
+     - serious
+     - Superseded by the adjacent-sample taps and the direct inverse estimate (second review,
+       cases 1 and 2).
+     - model image-suppression test and closed-loop bench run
+     - open
+   * - DR-6
+     - An APB transfer in the first ``pclk`` cycle after ``presetn`` rose was lost or hung.
+     - serious
+     - ``pready`` low in reset, and an access phase whose setup phase fell in reset is accepted.
+     - bench run with a write and a read in the first cycle after ``presetn`` rises
+     - open
+   * - DR-7
+     - Seven complex multipliers in the slices put the cell and area budget too low.
+     - serious
+     - One central multiply-accumulate with a working register beside each accumulator macro.
+     - first synthesis records cells and area per unit in ``runs/``
+     - open
+   * - DR-8
+     - 2,958 macro inputs each need 50 ps of hold, and hold buffers were not budgeted.
+     - serious
+     - Macro clock arrival planned against the input registers, delay cells in the hold list,
+       buffers counted per macro group.
+     - first clock-tree run
+     - open
+   * - DR-9
+     - Single-point bumps on the thin M9 read 2.7% of static drop.
+     - serious
+     - Each bump is a 16 um pad fed along the M9 straps under it, on a 50 um grid per rail.
+     - sign-off ``ir`` on the first routed run
+     - open
+   * - DR-10
+     - The window starts at any sample, so window phase and DAC phase differ for three of four
+       delays.
+     - serious
+     - Spectra in DAC-phase order with the one-sample phase factor, offset in each pair record.
+     - bench and model runs with loop delays covering all four residues
+     - open
+   * - DR-11
+     - The east side above the keep-out was over-full.
+     - minor
+     - Seventh accumulator in the north row, capture register files as two facing pairs.
+     - floorplan check in CI
+     - open
+   * - DR-12
+     - Correlation, unload and refit cycle counts were low.
+     - minor
+     - Budget table corrected, two bins interleaved in the solver.
+     - measured figures of the workload run
+     - open
+   * - DR-13
+     - The loop-delay limit was overstated.
+     - minor
+     - About 1,450 samples, and a peak in the last lags or below threshold is rejected.
+     - largest-delay bench run
+     - open
+   * - DR-14
+     - Blockages alone leave rows, rails and taps in the keep-out.
+     - minor
+     - No rows in the keep-out.
+     - floorplan check in CI
+     - open
+   * - DR-15
+     - The plan's utilization differs from sign-off's, which counts the keep-out.
+     - minor
+     - The project's script reports the plan's figure, and the README says which is which.
+     - floorplan check in CI
+     - open
+   * - DR-16
+     - M out of range, a new M during an adaptation, twiddle writes during a transform and a
+       manual tap write at the swap were undefined.
+     - minor
+     - M sampled at start with ``pslverr`` outside 8 to 64, twiddle writes refused while the
+       engine runs, manual taps through the shadow bank and an explicit swap.
+     - APB bench run
+     - open
+   * - DR-17
+     - ``ASYNC_DFFH`` does not exist in the kit, and the platform bars ``SDF*``, ``ICG*`` and
+       ``*xp*``.
+     - minor
+     - Reset synchronizers on ``DFFASRHQNx1``, clock gates instantiated, scan flops swapped in by
+       script, delay cells for hold repair only.
+     - synthesis and placement runs
+     - open
+   * - DR-18
+     - The synchronous reset reached the DAC outputs cycles after ``rst_n`` fell.
+     - minor
+     - Superseded by second review case 5: the clear passes through the two-stage reset pipeline
+       and takes effect on the third ``clk`` edge.
+     - core reset bench run
+     - open
+   * - DR-19
+     - A radix-2 butterfly grows a component by up to 1 + sqrt(2).
+     - minor
+     - Rescale thresholds of 13,573 and 27,146.
+     - full-scale FFT vectors from the model
+     - open
+   * - DR-20
+     - Bit-exact checking needs to know which windows were taken.
+     - minor
+     - Pair record readable over APB, last swap word, stated tie-break.
+     - workload run
+     - open
+   * - DR-21
+     - The locked cell ceiling of 100,000 is loose against about 50,000.
+     - minor
+     - Not changed: the ceiling is twice the estimate, and the sizing parameter and the recorded
+       counts hold the design near the estimate.
+     - first synthesis records
+     - open
+   * - DR-22
+     - The limits hold neither the fixed latency nor the SLVT share.
+     - minor
+     - The bench asserts the latency at every word, and the project's script counts SLVT cells.
+     - filter bench run, SLVT count script
+     - open
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - S2-1
+     - With taps on each phase's own sub-stream, a 1 ps skew on one sub-DAC with white traffic to
+       4 GHz leaves images near -46 dBc whatever the taps, because the correction matrix is
+       diagonal and cannot remove the skew's off-diagonal terms.
+     - serious
+     - Taps act on adjacent full-rate samples, and the solver keeps the matching diagonal and
+       neighbouring entries of the inverse.
+     - model image-suppression test, closed-loop bench run
+     - open
+   * - S2-2
+     - A single 0.5 GHz carrier gives a rank-one ``S_xx``, and the loaded solve made the fit
+       independent of which sub-DAC was wrong.
+     - serious
+     - The inverse is estimated directly, and both sides of the solve are loaded by the same
+       fraction of their own trace, so unexcited directions tend to unit gain and the excited one
+       is corrected.
+     - single-carrier model test and bench run
+     - open
+   * - S2-3
+     - A capture could start before the history refilled after a freeze, so part of its window
+       matched codes that were never stored.
+     - serious
+     - After a resume or a core reset the history writes 256 consecutive words before a capture
+       may start.
+     - back-to-back pairs at the maximum loop delay
+     - open
+   * - S2-4
+     - With an asynchronous ADC clock 10 ppm off, pairs 8,500 cycles apart differ by up to half a
+       sample of residual delay, and accumulation mixes them into a false mismatch of about 13% in
+       a bin with unequal phase energies.
+     - serious
+     - Not fixed: per-pair fractional-delay removal is not built. Wideband traffic with equal phase
+       energies averages the residual into the common response, which the normalisation removes.
+     - ppm-offset bench run, listed as a weakness
+     - open
+   * - S2-5
+     - Clearing the DAC outputs from the synchronizer's asynchronous output could capture the clear
+       in some bits only and send +8191 for one cycle.
+     - serious
+     - The clear passes through two ``clk`` flops and is timed normally, three edges after
+       ``rst_n`` falls.
+     - core reset bench run at every phase of ``rst_n`` against ``clk``
+     - open
+   * - S2-6
+     - A manual tap write during the wait for a block boundary mixed a second tap set into the
+       bank being swapped in.
+     - serious
+     - Tap writes and swap requests are refused with ``pslverr`` while any swap is pending, and the
+       pending state is readable.
+     - APB bench run with writes on each side of the boundary
+     - open
+
+Review of the changed plan
+--------------------------
+
+The reviewer checked the three changes with a floating-point model of the adaptation path (the
+block-floating-point transform and the fixed-point solver were not modelled) and found the
+adjacent-sample taps, the refill rule and the pipelined DAC clear sound.
+A 1 ps skew on one sub-DAC with white traffic to 4 GHz gave 4.05 dB of image reduction against
+4.07 dB for the best possible twelve taps, where taps four samples apart reached 0.18 dB.
+The findings against the solver and the refit follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R3-1
+     - A matched DAC with only a common response got taps: a residual loop delay of 0.10 sample
+       gave taps of -94, 0 and +110 on every phase, and 0.25 sample saturated them, so about three
+       loops in four would never swap.
+     - serious
+     - Each bin's common part (the mean of every wrapped diagonal) is subtracted and the rest is
+       divided by the common gain. This is first order in the common response's neighbour terms,
+       so a residual delay near half a sample leaves a small error.
+     - closed-loop bench run on a matched DAC with a fractional loop delay
+     - open
+   * - R3-2
+     - An observation clock 10 ppm off the DAC clock moves the fractional delay by 0.8 sample
+       between pairs, and the cross-spectra lose coherence (images 8.4 dB worse in the model).
+     - serious
+     - Not fixed, as S2-4. The integration notes require the observation ADC clock to be
+       frequency-locked to the DAC clock.
+     - ppm-offset bench run, listed as a weakness
+     - open
+   * - R3-3
+     - A single 0.5 GHz carrier with a 1.02 gain error excites only bin 32, and the time-zero
+       coefficient over 128 points diluted its correction to 0.06 LSB. The first adaptation after
+       reset also read an uninitialised solution memory.
+     - serious
+     - Taps are the mean over the valid bins only, each bin has a valid bit cleared by the core
+       reset, and a bin that is not valid reads as zero.
+     - single-carrier bench run
+     - open
+   * - R3-4
+     - A tone at exactly 1.0 or 3.0 GHz falls in sub-stream bin 64, which is not stored, so every
+       bin is flagged.
+     - minor
+     - Not fixed. The adaptation ends without a swap and status reports too many flagged bins.
+     - listed as a weakness
+     - open
+   * - R3-5
+     - A DC offset of 0.5% of full scale on one sub-DAC added images at -50 dBc to a matched DAC.
+     - minor
+     - Bin 0 is never solved.
+     - model test with an offset
+     - open
+   * - R3-6
+     - The plan did not tie the time +1 or -1 of a wrapped neighbour to a sign convention, and the
+       wrong reading loses the wrapped tap.
+     - minor
+     - An entry that reads the next group is read at time -1, one that reads the previous group
+       at time +1.
+     - skew case of the closed-loop bench run
+     - open
+   * - R3-7
+     - The transform's rescale bounds were one too high: a peak of 13,573 with the rounded
+       twiddle 5,793 reaches 32,769.
+     - minor
+     - Bounds of 13,572 and 27,144.
+     - full-scale transform vectors
+     - open
+   * - R3-8
+     - A word with ``tx_valid`` low after a valid word got a non-zero code from its neighbour
+       taps, against the text that such words leave as zeros.
+     - minor
+     - Such words leave as zero codes, and their zero samples still enter the neighbours' sums.
+     - filter bench run with ``tx_valid`` gaps
+     - open
+   * - R3-9
+     - In silicon the DAC clear can land on the third or the fourth edge.
+     - minor
+     - The specification states that each reset boundary may move by one edge when the pin changes
+       close to an edge.
+     - core reset bench run
+     - open
+   * - R3-10
+     - A swap requested a few cycles before a block boundary had no defined swap word.
+     - minor
+     - The filter's section states how many cycles before a boundary a request must arrive to take
+       effect there.
+     - filter bench run with requests in each cycle before a boundary
+     - open
