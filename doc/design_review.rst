@@ -148,7 +148,7 @@ First review of the plan
    * - DR-19
      - A radix-2 butterfly grows a component by up to 1 + sqrt(2).
      - minor
-     - Rescale thresholds of 13,573 and 27,146.
+     - Rescale thresholds, since lowered by one to 13,572 and 27,144 (finding R3-7).
      - full-scale FFT vectors from the model
      - open
    * - DR-20
