@@ -261,9 +261,8 @@ The findings against the solver and the refit follow.
        gave taps of -94, 0 and +110 on every phase, and 0.25 sample saturated them, so about three
        loops in four would never swap.
      - serious
-     - Each bin's common part (the mean of every wrapped diagonal) is subtracted and the rest is
-       divided by the common gain. This is first order in the common response's neighbour terms,
-       so a residual delay near half a sample leaves a small error.
+     - Each bin's common part ``Cc`` (built from the mean of every wrapped diagonal) is divided
+       out, keeping ``C * Cc^-1`` (see R4-1, which replaced a first-order subtraction).
      - closed-loop bench run on a matched DAC with a fractional loop delay
      - open
    * - R3-2
@@ -279,8 +278,8 @@ The findings against the solver and the refit follow.
        coefficient over 128 points diluted its correction to 0.06 LSB. The first adaptation after
        reset also read an uninitialised solution memory.
      - serious
-     - Taps are the mean over the valid bins only, each bin has a valid bit cleared by the core
-       reset, and a bin that is not valid reads as zero.
+     - Taps are the mean over the valid bins only, each bin has a valid bit cleared at the start of
+       every solve (see R4-3), and a bin that is not valid reads as zero.
      - single-carrier bench run
      - open
    * - R3-4
@@ -331,4 +330,60 @@ The findings against the solver and the refit follow.
      - The filter's section states how many cycles before a boundary a request must arrive to take
        effect there.
      - filter bench run with requests in each cycle before a boundary
+     - open
+
+Review of the revised solver and refit
+--------------------------------------
+
+The solver and refit sections were revised after the review above and reviewed again in the same
+way, with a model on ideal per-bin spectra.
+The reviewer found the removal of a time-invariant common response exact (a matched DAC with a
+residual loop delay of 0.1, 0.25 or 0.45 sample, hold droop alone or a common 10 GHz bandwidth gave
+taps below 1e-12 before rounding), bin 0's exclusion complete for a DC offset, the division by the
+number of valid bins exact from one valid bin to 63, and the time convention of wrapped neighbours
+right (reversing it gave -48.9 dBc where the stated one gave -54.2 dBc for a 1 ps skew).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R4-1
+     - The first-order removal, ``(C - c[d] * phi) / c[0]``, made images worse near half a sample
+       of residual loop delay: a 1.02 gain on sub-DAC 0 with 0.45 sample went from -46.1 to
+       -45.3 dBc, because the mismatch picked up the common response's neighbour terms.
+     - serious
+     - ``E = C * Cc^-1 - I`` with ``Cc`` inverted exactly through its four-point transform (four
+       reciprocals a bin). In the reviewer's model this gives -87.2 dBc at every delay.
+     - closed-loop bench run with a fractional loop delay
+     - open
+   * - R4-2
+     - Traffic confined to one 1 GHz zone excites each valid bin in one direction only, and the
+       mean over bins corrects it only in part: a 1.02 gain with a single 0.5 GHz carrier went from
+       -46.1 to -56.7 dBc where ideal taps reach -87.2, and a 1 ps skew at 0.5 GHz barely moved.
+     - serious
+     - Not fixed. A least-squares fit of the twelve taps weighted by each bin's ``S_yy`` (-74.7 dBc
+       in the reviewer's model) and a common-response prior in the load would fix it, at the cost of
+       a 12x12 real solve in place of the inverse transforms.
+     - single-carrier bench run, listed as a weakness
+     - open
+   * - R4-3
+     - With valid bits cleared only by the core reset, a narrowband adaptation after a broadband
+       one kept the old solutions of every other bin, so the taps could not follow a drifting
+       mismatch (gain 1.02 drifting to 1.04 stayed at -46.2 dBc).
+     - serious
+     - Valid bits are cleared at the start of every solve, and flagged bins are left out.
+     - two adaptations in a row with a changed mismatch
+     - open
+   * - R4-4
+     - A single carrier leaves 62 bins flagged, and the flag limit had no stated range or reset
+       value.
+     - minor
+     - The limit runs from 0 to 63 and resets to 62, and a swap also needs at least one valid bin.
+     - APB bench run (reset values) and single-carrier run
      - open

@@ -296,28 +296,29 @@ The correction must remove the differences between the sub-DACs and leave their 
 alone, because the loop's residual fractional delay, the hold droop and the common bandwidth are
 not mismatch, and because the array's channel alignment assumes a fixed response.
 A common (time-invariant) response is, in polyphase form, a matrix whose wrapped diagonals are
-constant.
-The solver therefore takes the mean of each wrapped diagonal ``d`` that the filter realises and
-subtracts it:
+constant once the wrap factor is taken out.
+The solver takes the mean of each of the four wrapped diagonals of ``C``, builds the common part
+``Cc`` from them, and keeps the mismatch part ``C * Cc^-1``:
 
 .. code-block:: text
 
-   phi[p][d](k) = exp(+2*pi*i*k*f/128),  f = floor((p + d)/4)          (-1, 0 or +1)
-   c[d](k)      = 1/4 * sum over p of C[p][(p + d) mod 4] * conj(phi[p][d](k))
-   E[p][i](k)   = (C[p][(p + j(i)) mod 4] - c[j(i)] * phi[p][j(i)](k)) / c[0]
+   phi[p][d](k) = exp(+2*pi*i*k*f/128),  f = floor((p + d)/4)
+   c[d](k)      = 1/4 * sum over p of C[p][(p + d) mod 4] * conj(phi[p][d](k)),   d = 0 .. 3
+   Cc[p][q](k)  = c[d](k) * phi[p][d](k),   d = (q - p) mod 4
+   E[p][i](k)   = (C * Cc^-1)[p][(p + j(i)) mod 4] - delta(j(i), 0)
 
-``E`` is the mismatch part of the inverse relative to the common gain ``c[0]``.
-The subtraction is exact for a common gain and first order in the common response's own
-neighbour terms, so a residual fractional loop delay near half a sample still leaves a small
-error in ``E`` (listed in the design review table).
+``Cc`` is diagonalised by the four-point transform of its diagonals, with eigenvalues
+``lambda[m] = sum over d of c[d] * mu[m]^d`` and ``mu[m] = exp(2*pi*i*(k + 128*m)/512)``, so its
+inverse takes four scalar reciprocals per bin:
+``Cc^-1`` has the diagonals ``e[d] = 1/4 * sum over m of mu[m]^-d / lambda[m]``.
+Only the ``4 * TAPS`` entries of ``E`` that the filter realises are formed.
 
-A bin whose ``trace(S_yy)`` is below the excitation threshold is flagged and keeps its previous
-solution.
+A bin whose ``trace(S_yy)`` is below the excitation threshold is flagged and left out of the refit.
 Bin 0 is never solved, because a DC offset on one sub-DAC appears in ``S_yy`` alone and would bias
 the taps.
-Each bin has a valid bit, cleared by the core reset and set when the bin is solved, and the number
-of valid bins is passed to the refit.
-The solution memory's content of a bin that is not valid is never used.
+Each bin has a valid bit, cleared at the start of every solve and set when the bin is solved, so
+every adaptation stands on its own spectra and taps stay absolute.
+The number of valid bins is passed to the refit, and a bin that is not valid reads as zero.
 
 Refit
 ~~~~~
@@ -339,8 +340,17 @@ An entry that reads the next group (``p + j(i) >= 4``) carries ``phi = W^-k`` an
 Two real frames share one complex inverse transform, so ``TAPS = 3`` takes six transforms.
 The rounding and saturation to 8 bits at the filter's scale of 2^-10 are given in the unit's
 section.
-If more bins are flagged than the flag limit, if no bin is valid, or if a refit tap saturates, the
-shadow bank is not swapped and status says why.
+If more bins are flagged than the flag limit (0 to 63, 62 after reset, so a single carrier can
+adapt), if no bin is valid, or if a refit tap saturates, the shadow bank is not swapped and status
+says why.
+
+A carrier, or any traffic confined to one 1 GHz zone, excites every valid bin in one direction
+only, and the mean of ``E`` over bins then corrects such traffic only partly (a 1.02 gain error
+with a single 0.5 GHz carrier: images from -46 to about -57 dBc, where ideal taps reach -87 dBc).
+A least-squares fit of the taps weighted by each bin's ``S_yy`` would do better and is listed in
+the design review table.
+A three-tap filter on adjacent samples is a truncated differentiator, so it cancels a timing skew
+well only in part of the band (about 4 dB of skew images for white traffic to 4 GHz).
 
 Sequencing
 ~~~~~~~~~~
