@@ -387,3 +387,43 @@ right (reversing it gave -48.9 dBc where the stated one gave -54.2 dBc for a 1 p
      - The limit runs from 0 to 63 and resets to 62, and a swap also needs at least one valid bin.
      - APB bench run (reset values) and single-carrier run
      - open
+
+Closed-loop reference checks
+----------------------------
+
+The floating-point reference of the adaptation (``model/reference.py``) runs the specification's
+algorithm in a closed loop through a DAC model, with eight pairs of linear 512-sample windows, and
+``tests/model/test_adaptation.py`` holds its figures.
+It found that the exactness claimed above for a common response holds only for circular windows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R5-1
+     - With plain windows, the loopback samples at a window's edges depend on transmit samples
+       outside it, and with a fractional loop delay that error differs by phase. A matched DAC
+       with a residual delay of 0.10, 0.25 or 0.45 sample got taps up to 16, 30 and 42, a 1.02 gain
+       with 0.45 sample went from -46.1 to -28.2 dBc, and a 9 versus 10 GHz bandwidth mismatch
+       improved by 1.0 dB only.
+     - serious
+     - Both windows are tapered by a 512-point sine-squared window as they are streamed to the
+       transforms. In a probe of the reference the matched taps fell within one LSB, the gain case
+       reached -59.3 dBc and the bandwidth case improved by 4.6 dB.
+     - ``test_matched_common_response``, ``test_gain_with_residual_delay``,
+       ``test_bandwidth_white``, ``test_loop_delay_residues``
+     - open
+   * - R5-2
+     - Traffic that stops short of Nyquist leaves unexcited directions in some bins and puts
+       systematic fractions of an LSB on the neighbour taps (0.4 LSB for traffic to 3.8 GHz, about
+       2.5 LSB to 3.0 GHz).
+     - minor
+     - Not fixed, a milder form of R4-2.
+     - listed as a weakness
+     - open

@@ -230,6 +230,16 @@ A rotator then reads 65 history words and shifts them to the sample offset found
 512-sample transmit window that matches the loopback window.
 The unit's section below gives the exact correlation, lag numbering and record fields.
 
+Both windows are tapered before the transforms, sample ``m`` of either window being multiplied by
+``w[m] = round(32767 * sin(pi*m/512)^2) / 32768`` and rounded to 16 bits, as the samples are
+streamed to the FFT engine.
+The per-bin model ``Y = H X`` holds only for a circular response, and at the edges of a plain
+window the loopback samples depend on transmit samples outside it.
+With a fractional loop delay that edge error differs by phase, because phase 0 starts the window
+and phase 3 ends it, and the solve turns it into taps on a matched DAC (a largest tap of 42 at
+0.45 sample in the reference model).
+The taper brings those taps within one LSB.
+
 Phase bookkeeping
 ~~~~~~~~~~~~~~~~~
 
