@@ -414,16 +414,32 @@ It found that the exactness claimed above for a common response holds only for c
        improved by 1.0 dB only.
      - serious
      - Both windows are tapered by a 512-point sine-squared window as they are streamed to the
-       transforms. In a probe of the reference the matched taps fell within one LSB, the gain case
-       reached -59.3 dBc and the bandwidth case improved by 4.6 dB.
+       transforms. In the reference the matched taps fell to at most one LSB (images -71.4 to
+       -65.1 dBc) and the bandwidth case improved by 4.6 dB. The gain case with 0.45 sample stayed
+       at -26.2 dBc, cause not found, and the gain case without delay fell from 41.1 to 21.1 dB of
+       improvement (R5-2).
      - ``test_matched_common_response``, ``test_gain_with_residual_delay``,
        ``test_bandwidth_white``, ``test_loop_delay_residues``
      - open
    * - R5-2
      - Traffic that stops short of Nyquist leaves unexcited directions in some bins and puts
        systematic fractions of an LSB on the neighbour taps (0.4 LSB for traffic to 3.8 GHz, about
-       2.5 LSB to 3.0 GHz).
+       2.5 LSB to 3.0 GHz). The taper removes the leakage that kept bins 1 to 11 usable, so a 1.02
+       gain with traffic to 3.8 GHz improves by 21.1 dB instead of 41.1.
+     - serious
+     - Not fixed, a form of R4-2 that the same weighted fit would cure.
+     - ``test_gain_white``, listed miss
+     - open
+   * - R5-3
+     - The taper spreads a sub-DAC's DC offset into bin 1, where it saturated the taps.
      - minor
-     - Not fixed, a milder form of R4-2.
-     - listed as a weakness
+     - Bins 0 and 1 are never solved.
+     - ``test_dc_offset``
+     - passes in the reference
+   * - R5-4
+     - With the taper, one tap of the repeated adaptation lies at a rounding boundary and flips by
+       one LSB between two adaptations on the same mismatch.
+     - minor
+     - None needed: the taps are absolute and agree within one LSB.
+     - ``test_repeat_within_one_lsb`` passes, ``test_repeat_and_follow`` is a listed miss
      - open

@@ -238,7 +238,7 @@ window the loopback samples depend on transmit samples outside it.
 With a fractional loop delay that edge error differs by phase, because phase 0 starts the window
 and phase 3 ends it, and the solve turns it into taps on a matched DAC (a largest tap of 42 at
 0.45 sample in the reference model).
-The taper brings those taps within one LSB.
+The taper brings those taps within one LSB (``test_matched_common_response``).
 
 Phase bookkeeping
 ~~~~~~~~~~~~~~~~~
@@ -324,8 +324,8 @@ inverse takes four scalar reciprocals per bin:
 Only the ``4 * TAPS`` entries of ``E`` that the filter realises are formed.
 
 A bin whose ``trace(S_yy)`` is below the excitation threshold is flagged and left out of the refit.
-Bin 0 is never solved, because a DC offset on one sub-DAC appears in ``S_yy`` alone and would bias
-the taps.
+Bins 0 and 1 are never solved, because a DC offset on one sub-DAC appears in ``S_yy`` alone and
+would bias the taps, and the window taper spreads it into bin 1.
 Each bin has a valid bit, cleared at the start of every solve and set when the bin is solved, so
 every adaptation stands on its own spectra and taps stay absolute.
 The number of valid bins is passed to the refit, and a bin that is not valid reads as zero.
@@ -337,7 +337,7 @@ Tap ``t[p][i]`` is the mean of ``E[p][i](k)`` over the valid bins, which the ref
 
 .. code-block:: text
 
-   F(k)       = E(k) for valid k in 1..63, 0 for bins that are not valid, 0 for k = 0 and 64
+   F(k)       = E(k) for valid k in 2..63, 0 for bins that are not valid, 0 for k = 0, 1 and 64
    F(128 - k) = conj(F(k))
    f(t)       = sum over k of F(k) * exp(+2*pi*i*k*t/128)
    t[p][i]    = round(1024 * f(time) / (2 * valid_count))

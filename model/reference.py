@@ -16,6 +16,7 @@ CODE_MIN = -8192
 CODE_MAX = 8191
 FLAG_LIMIT = 62
 EXCITE_THRESHOLD = 2.0 ** 17    # trace of S_yy in observation LSB^2, raw 128-point sums
+TAPER = np.round(32767 * np.sin(np.pi * np.arange(WINDOW) / WINDOW) ** 2) / 32768
 
 
 def offsets(taps_count):
@@ -83,8 +84,8 @@ def take_pair(codes, capture, capture_word, threshold=0):
 
 # PHASE SPECTRA
 def phase_spectra(window, start):
-    """Spectra of bins 0..63 of the four window phases, in DAC-phase order."""
-    window = np.asarray(window, dtype=float)
+    """Spectra of bins 0..63 of the four tapered window phases, in DAC-phase order."""
+    window = TAPER * np.asarray(window, dtype=float)
     residue = start % PHASES
     wrap = np.exp(-2j * np.pi * np.arange(BINS) / POINTS)
     spectra = np.zeros((PHASES, BINS), dtype=complex)
@@ -150,11 +151,11 @@ def solve_bin(s_yy, s_xy, k, taps_count=3):
 
 
 def solve(s_yy, s_xy, excite_threshold=EXCITE_THRESHOLD, taps_count=3):
-    """E of every bin, valid bits and the flagged count; bin 0 is never solved."""
+    """E of every bin, valid bits and the flagged count; bins 0 and 1 are never solved."""
     entries = np.zeros((BINS, PHASES, taps_count), dtype=complex)
     valid = np.zeros(BINS, dtype=bool)
     flagged = 0
-    for k in range(1, BINS):
+    for k in range(2, BINS):
         if np.trace(s_yy[k]).real < excite_threshold:
             flagged += 1
             continue
