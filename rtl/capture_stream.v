@@ -30,7 +30,7 @@ module capture_stream (
   reg        first_next;               // take the first sample from the following word
   reg        second_next;
   reg [3:0]  data_pipe;
-  reg [3:0]  emit_pipe;
+  reg [5:0]  emit_pipe;
   wire       busy;
   wire       accept;
   wire [3:0] first_position;
@@ -86,12 +86,37 @@ module capture_stream (
   always @(posedge clk) begin
     if (rst) begin
       data_pipe <= 4'd0;
-      emit_pipe <= 4'd0;
+      emit_pipe <= 6'd0;
     end else begin
       data_pipe <= {data_pipe[2:0], active};
-      emit_pipe <= {emit_pipe[2:0], active & (src | (count != 7'd0))};
+      emit_pipe <= {emit_pipe[4:0], active & (src | (count != 7'd0))};
     end
   end
+
+  // TAPER LOOKUP
+  // The word counter runs three stages behind the reads, so the coefficients meet their
+  // samples at the multipliers.
+  reg  [5:0]  taper_word;
+  wire [14:0] first_coefficient;
+  wire [14:0] second_coefficient;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      taper_word <= 6'd0;
+    end else if (accept) begin
+      taper_word <= 6'd0;
+    end else if (emit_pipe[2]) begin
+      taper_word <= taper_word + 6'd1;
+    end
+  end
+
+  capture_taper u_taper (
+    .clk                (clk),
+    .word               (taper_word),
+    .phase              (phase),
+    .first_coefficient  (first_coefficient),
+    .second_coefficient (second_coefficient)
+  );
 
   // LANE SELECT
   reg  [15:0] first_sample;
@@ -119,17 +144,59 @@ module capture_stream (
   // WORD SELECT
   wire [15:0] first_out;
   wire [15:0] second_out;
+  reg  [15:0] first_word;
+  reg  [15:0] second_word;
 
   assign first_out  = (src | first_next) ? first_sample : first_previous;
   assign second_out = (src | second_next) ? second_sample : second_previous;
+
+  always @(posedge clk) begin
+    first_word  <= first_out;
+    second_word <= second_out;
+  end
+
+  // PARTIAL PRODUCTS
+  // Each coefficient is split into unsigned halves of 7 and 8 bits, so every product
+  // finishes in one stage and the sum in the next.
+  wire signed [15:0] first_signed;
+  wire signed [15:0] second_signed;
+  wire signed [7:0]  first_high_coefficient;
+  wire signed [8:0]  first_low_coefficient;
+  wire signed [7:0]  second_high_coefficient;
+  wire signed [8:0]  second_low_coefficient;
+  reg  signed [22:0] first_high;
+  reg  signed [23:0] first_low;
+  reg  signed [22:0] second_high;
+  reg  signed [23:0] second_low;
+
+  assign first_signed            = first_word;
+  assign second_signed           = second_word;
+  assign first_high_coefficient  = {1'b0, first_coefficient[14:8]};
+  assign first_low_coefficient   = {1'b0, first_coefficient[7:0]};
+  assign second_high_coefficient = {1'b0, second_coefficient[14:8]};
+  assign second_low_coefficient  = {1'b0, second_coefficient[7:0]};
+
+  always @(posedge clk) begin
+    first_high  <= first_signed * first_high_coefficient;
+    first_low   <= first_signed * first_low_coefficient;
+    second_high <= second_signed * second_high_coefficient;
+    second_low  <= second_signed * second_low_coefficient;
+  end
+
+  // PRODUCT SUM AND ROUNDING
+  wire [30:0] first_sum;
+  wire [30:0] second_sum;
+
+  assign first_sum  = {first_high, 8'd0} + {{7{first_low[23]}}, first_low} + 31'd16384;
+  assign second_sum = {second_high, 8'd0} + {{7{second_low[23]}}, second_low} + 31'd16384;
 
   always @(posedge clk) begin
     if (rst) begin
       ld_valid <= 1'b0;
       ld_data  <= 64'd0;
     end else begin
-      ld_valid <= emit_pipe[3];
-      ld_data  <= emit_pipe[3] ? {16'd0, second_out, 16'd0, first_out} : 64'd0;
+      ld_valid <= emit_pipe[5];
+      ld_data  <= emit_pipe[5] ? {16'd0, second_sum[30:15], 16'd0, first_sum[30:15]} : 64'd0;
     end
   end
 

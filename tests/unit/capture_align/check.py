@@ -1,3 +1,4 @@
+import math
 import sys
 from pathlib import Path
 
@@ -35,8 +36,19 @@ def loop_sample(n, mode, stream):
     return stream_code(n, stream) >> 2
 
 
-def main(log_path):
+def taper_failures():
     failures = 0
+    for m in range(capture.CAPTURE_SAMPLES):
+        exact = 32767 * math.sin(math.pi * m / 512) ** 2
+        mirror = capture.TAPER[-m % capture.CAPTURE_SAMPLES]
+        if abs(capture.TAPER[m] - exact) > 0.5 + 1e-6 or capture.TAPER[m] != mirror:
+            print(f"MISMATCH taper m {m}: table {capture.TAPER[m]}, formula {exact:.6f}, mirror {mirror}")
+            failures += 1
+    return failures
+
+
+def main(log_path):
+    failures = taper_failures()
     pairs = 0
     frames = 0
     windows = None

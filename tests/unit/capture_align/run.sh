@@ -13,6 +13,7 @@ iverilog -g2005 -o tb_capture_align.vvp \
   "$root/rtl/capture_observe.v" \
   "$root/rtl/capture_correlate.v" \
   "$root/rtl/capture_stream.v" \
+  "$root/rtl/capture_taper.v" \
   "$root/rtl/sram_256x128.v" \
   "$root/rtl/regfile_64x64.v" \
   "$root/rtl/sync_bit.v" \
@@ -20,6 +21,16 @@ iverilog -g2005 -o tb_capture_align.vvp \
   "$root/tb/macros/fakeram_256x128.v" \
   "$root/tb/macros/fakeregfile_64x64.v" \
   "$root/tb/cells/ICGx1_ASAP7_75t_L.v"
+
+# The taper table in RTL must be the one the model generates
+status=0
+python3 "$root/model/capture.py" > capture_taper.v
+if cmp -s capture_taper.v "$root/rtl/capture_taper.v"; then
+  echo "taper table: matches the model"
+else
+  echo "taper table: rtl/capture_taper.v differs from python3 model/capture.py"
+  status=1
+fi
 
 # obs_clk phase against clk in ps, two runs at a time
 simulate() {
@@ -34,7 +45,6 @@ simulate 630 &
 simulate 940 &
 wait
 
-status=0
 for phase in 70 370 630 940; do
   if grep -q '^PASS$' "phase_$phase/sim.txt"; then
     echo "obs_clk phase $phase ps: bench PASS"

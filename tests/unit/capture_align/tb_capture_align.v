@@ -275,6 +275,28 @@ module tb_capture_align;
   endtask
 
   // FRAMES
+  // Coefficients come from the formula in real arithmetic, not from the RTL table. The exact
+  // values at m = 128 and 384 are halves that double precision can put just below, so a
+  // guard is added before the floor.
+  function integer taper_coefficient;
+    input integer m;
+    real s;
+    begin
+      s = $sin(3.141592653589793 * m / 512.0);
+      taper_coefficient = $rtoi($floor(32767.0 * s * s + 0.5 + 1.0e-6));
+    end
+  endfunction
+
+  function [15:0] tapered;
+    input [15:0]  sample;
+    input integer m;
+    reg signed [31:0] product;
+    begin
+      product = $signed(sample) * taper_coefficient(m) + 16384;
+      tapered = product[30:15];
+    end
+  endfunction
+
   integer frame_cycles;
   reg [1:0] frame_reported;
 
@@ -287,6 +309,10 @@ module tb_capture_align;
     integer first;
     integer m;
     reg [63:0] expected;
+    reg [11:0] loop_low;
+    reg [11:0] loop_high;
+    reg [15:0] low_sample;
+    reg [15:0] high_sample;
     begin
       frame_start = 1'b1;
       frame_src   = src;
@@ -303,6 +329,10 @@ module tb_capture_align;
         if (ld_valid) begin
           if (first < 0) begin
             first = waited;
+            if (first != (src ? 8 : 9)) begin
+              $display("ERROR: frame src %0d q %0d first word %0d cycles after frame_start", src, q, first);
+              errors = errors + 1;
+            end
           end
           if (waited != first + words) begin
             $display("ERROR: frame gap at word %0d", words);
@@ -310,15 +340,17 @@ module tb_capture_align;
           end
           m = 8 * words + q;
           if (src) begin
-            expected[15:0]  = {{4{loop_sample(captured_base + m, loop_mode)}}, loop_sample(captured_base + m, loop_mode)};
-            expected[47:32] = {{4{loop_sample(captured_base + m + 4, loop_mode)}}, loop_sample(captured_base + m + 4, loop_mode)};
-            expected[15:0]  = {{4{expected[11]}}, expected[11:0]};
-            expected[47:32] = {{4{expected[43]}}, expected[43:32]};
+            loop_low    = loop_sample(captured_base + m, loop_mode);
+            loop_high   = loop_sample(captured_base + m + 4, loop_mode);
+            low_sample  = {{4{loop_low[11]}}, loop_low};
+            high_sample = {{4{loop_high[11]}}, loop_high};
           end else begin
-            expected[15:0]  = sent_sample(s0 + m);
-            expected[47:32] = sent_sample(s0 + m + 4);
+            low_sample  = sent_sample(s0 + m);
+            high_sample = sent_sample(s0 + m + 4);
           end
+          expected[15:0]  = tapered(low_sample, m);
           expected[31:16] = 16'd0;
+          expected[47:32] = tapered(high_sample, m + 4);
           expected[63:48] = 16'd0;
           if (ld_data !== expected) begin
             $display("ERROR: frame src %0d q %0d word %0d is %h, expected %h", src, q, words, ld_data, expected);
@@ -340,6 +372,53 @@ module tb_capture_align;
         $display("frame src %0d: first word %0d cycles after frame_start", src, first);
         frame_reported[src] = 1'b1;
       end
+    end
+  endtask
+
+  // Phase 0 then phase 1 with frame_start held high, so the second frame starts in the
+  // first cycle that accepts it
+  task stream_back_to_back;
+    input src;
+    integer accepted;
+    integer period;
+    integer words;
+    integer waited;
+    begin
+      frame_start = 1'b1;
+      frame_src   = src;
+      frame_phase = 2'd0;
+      accepted    = 0;
+      period      = 0;
+      words       = 0;
+      waited      = 0;
+      while (words < 128 && waited < 300) begin
+        // Let accept settle after the request changes
+        #1;
+        if (dut.u_stream.accept) begin
+          accepted = accepted + 1;
+          period   = waited - period;
+        end
+        if (ld_valid) begin
+          $fdisplay(log_file, "FRAME %0d %0d %0d %h", src, words / 64, words % 64, ld_data);
+          words = words + 1;
+        end
+        @(posedge clk);
+        #100;
+        waited = waited + 1;
+        if (accepted == 1) begin
+          frame_phase = 2'd1;
+        end else if (accepted == 2) begin
+          frame_start = 1'b0;
+          frame_src   = 1'bx;
+          frame_phase = 2'bxx;
+        end
+      end
+      if (accepted != 2 || words != 128 || period != (src ? 69 : 70)) begin
+        $display("ERROR: back-to-back frames src %0d: %0d accepted %0d cycles apart, %0d words",
+                 src, accepted, period, words);
+        errors = errors + 1;
+      end
+      $display("back-to-back frames src %0d: accepted %0d cycles apart", src, period);
     end
   endtask
 
@@ -410,7 +489,8 @@ module tb_capture_align;
       request_cycle = -1;
       pulse_cap_start(threshold);
       wait_cap_done;
-      if (expect_ok == 0) begin
+      // An outcome left open by the test (expect_ok < 0) is checked by the model
+      if (expect_ok == 0 || (expect_ok < 0 && !cap_ok)) begin
         expected_rejects = expected_rejects + 1;
       end
       check_pair(mode, threshold, expect_ok);
@@ -528,6 +608,8 @@ module tb_capture_align;
       run_pair(k, NORMAL, 64, 1, 1);
     end
     run_pair(613, NORMAL, 200, 1, 1);
+    stream_back_to_back(1'b0);
+    stream_back_to_back(1'b1);
 
     $display("-- back to back at the largest delay");
     run_pair(1450, NORMAL, 64, 1, 0);
