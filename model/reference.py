@@ -16,7 +16,8 @@ CODE_MIN = -8192
 CODE_MAX = 8191
 FLAG_LIMIT = 62
 EXCITE_THRESHOLD = 2.0 ** 17    # trace of S_yy in observation LSB^2, raw 128-point sums
-TAPER = np.round(32767 * np.sin(np.pi * np.arange(WINDOW) / WINDOW) ** 2) / 32768
+# The small guard rounds the exact half at m = 128 up, as the capture unit's table does.
+TAPER = np.floor(32767 * np.sin(np.pi * np.arange(WINDOW) / WINDOW) ** 2 + 0.5 + 1e-6) / 32768
 
 
 def offsets(taps_count):
