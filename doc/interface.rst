@@ -358,7 +358,7 @@ Register fields
    * -
      - 9
      - ``too_many_flagged``
-     - the last adaptation flagged more bins than ``FLAG_LIMIT``
+     - the last adaptation flagged more bins than ``FLAG_LIMIT``, or left no bin valid
    * -
      - 10
      - ``tap_saturated``

@@ -56,6 +56,7 @@ module adapt_control #(
   input  wire                   sv_done,
   output reg  [31:0]            excite_threshold,
   input  wire [6:0]             flagged_count,
+  input  wire [6:0]             valid_count,
   output reg                    rf_start,
   input  wire                   rf_busy,
   input  wire                   rf_done,
@@ -312,7 +313,8 @@ module adapt_control #(
   wire [2:0] phase_sum  = {1'b0, frame[1:0]} + {1'b0, rec_offset};
   wire       last_frame = (frame == 3'd7);
   wire       last_pair  = (pair_count + 7'd1 == pair_target);
-  wire       too_many_flagged = (flagged_count > flag_limit);
+  // An adaptation with no valid bin has nothing to fit, so it is refused like one with too many flagged bins
+  wire       too_many_flagged = (flagged_count > flag_limit) | (valid_count == 7'd0);
 
   always @(posedge clk) begin
     if (rst) begin

@@ -37,11 +37,12 @@ module capture_observe (
   assign write = req_sync & obs_valid & (armed | capturing);
 
   always @(posedge obs_clk) begin
+    // complete keeps its value through the reset, because the core side may still be reading it
+    // through the synchronizer of done; a capture finished before the reset stays good.
     if (obs_rst) begin
       armed     <= 1'b0;
       capturing <= 1'b0;
       done      <= 1'b0;
-      complete  <= 1'b0;
       bank      <= 1'b0;
       addr      <= 6'd0;
     end else if (!req_sync) begin

@@ -147,6 +147,7 @@ module precorrector #(
   wire                  sv_done;
   wire [31:0]           excite_threshold;
   wire [6:0]            flagged_count;
+  wire [6:0]            valid_count;
   wire                  sol_re;
   wire [7:0]            sol_raddr;
   wire [63:0]           sol_rdata;
@@ -268,7 +269,9 @@ module precorrector #(
   );
 
   // SOLVER
-  bin_solver u_solver (
+  bin_solver #(
+    .TAPS (TAPS)
+  ) u_solver (
     .clk              (clk),
     .rst              (core_rst),
     .scan_en     (scan_en),
@@ -277,6 +280,7 @@ module precorrector #(
     .done             (sv_done),
     .excite_threshold (excite_threshold),
     .flagged_count    (flagged_count),
+    .valid_count      (valid_count),
     .rd_en            (acc_rd_en),
     .rd_bin           (acc_rd_bin),
     .rd_entry         (acc_rd_entry),
@@ -301,6 +305,7 @@ module precorrector #(
     .sol_re    (sol_re),
     .sol_raddr (sol_raddr),
     .sol_rdata (sol_rdata),
+    .valid_count (valid_count),
     .fft_start (refit_fft_start),
     .fft_done  (fft_done),
     .ld_valid  (refit_ld_valid),
@@ -364,6 +369,7 @@ module precorrector #(
     .sv_done          (sv_done),
     .excite_threshold (excite_threshold),
     .flagged_count    (flagged_count),
+    .valid_count      (valid_count),
     .rf_start         (rf_start),
     .rf_busy          (rf_busy),
     .rf_done          (rf_done),

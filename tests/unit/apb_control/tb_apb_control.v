@@ -216,6 +216,7 @@ module tb_apb_control;
     .sv_done          (sv_done),
     .excite_threshold (excite_threshold),
     .flagged_count    (flagged_count),
+    .valid_count      (7'd61),
     .rf_start         (rf_start),
     .rf_busy          (rf_busy),
     .rf_done          (rf_done),
