@@ -1,7 +1,7 @@
 // Interleaved-DAC mismatch precorrector with frequency-domain adaptation.
 module precorrector #(
   parameter TAPS        = 3,
-  parameter SCAN_CHAINS = 24
+  parameter SCAN_CHAINS = 30
 ) (
   // CORE
   input  wire                   clk,

@@ -1,0 +1,145 @@
+Verification
+============
+
+The top-level testbench (``tb/precorrector_tb.sv``) drives the block only at its ports and checks
+it against the Precorrector specification and the Precorrector interface document.
+It runs on Verilator with ``--binary --timing`` and holds ten runs, chosen with ``+test=NAME``.
+Every run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog.
+
+Testbench
+---------
+
+``clk`` and ``obs_clk`` run at the period given by ``+period_ns`` (1 ns), with ``obs_clk`` 0.37 of
+a period behind ``clk``, and ``pclk`` at four times that period, 0.21 of a period behind.
+Three modules sit around the design:
+
+- ``tb_stream`` follows the core reset from the ``rst_n`` pin by counting edges, keeps its own word
+  count, drives the transmit words and checks every DAC word against the filter formula of the
+  specification with the tap banks that the testbench knows of. The check of a word waits while a
+  swap is pending until the swap word has been read back, so every word is checked.
+- ``tb_loopback`` models the DAC and the loop. Each sub-DAC has a three-tap kernel (gain, a late
+  skew as a linear spread to the next sample, a one-pole bandwidth cut after three samples), the
+  loop delay is a whole number of samples, and the observation is rounded to 12 bits. It records
+  every observation word that it sends.
+- ``tb_apb_master`` is an APB4 master that drops its transfer when ``presetn`` falls.
+
+The same hash of a seed and the sample number gives the random traffic in the testbench and in
+``model/vectors.py``, so the models can rebuild any window.
+How the expected results of the adaptation runs are made is described in ``tests/cases/README.rst``.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - Run
+     - Checks
+     - Specification
+     - Design review
+   * - ``workload``
+     - Traffic in every cycle, a tone burst, then one adaptation with M = 8 on a DAC with a 1.03
+       gain on sub-DAC 1, a 0.06-sample late skew on sub-DAC 2 and a 0.05 bandwidth pole on
+       sub-DAC 3, at a loop delay of 517 samples. Taps against the models, status, interrupt and
+       its clear. The images of the tone must fall by 20 dB after the swap. Prints the figures
+       below.
+     - Data path, Sequencing, Correction filter
+     - DR-5, DR-12, DR-20, S2-1, R3-6
+   * - ``filter``
+     - 4,096 model words (random, full-scale and extreme inputs, five random or extreme tap sets
+       written over APB and swapped, ``tx_valid`` gaps) bit-exact against ``filter_codes.hex``,
+       then 24 swap requests swept over the cycles before a block boundary, each swap word checked
+       against the request's window.
+     - Correction filter, Tap banks and swap
+     - DR-22, R3-8, R3-10
+   * - ``resets``
+     - Register reset values. The core reset alone in traffic with its fall at ten phases of
+       ``clk`` (DAC words zero from the third edge, word 7 the first accepted), a core read refused
+       in reset, the first reads after it. The APB reset alone, cutting a core and a local read,
+       each followed by a transfer in the first ``pclk`` cycle. The observation reset alone during
+       a waiting capture. All three together at their minimum lengths at a random point of an
+       adaptation, then a swap and a capture pair.
+     - Resets, Resets at the APB port
+     - DR-6, DR-18, S2-5, R3-9
+   * - ``crossing``
+     - The core reset at each of 40 ``clk`` offsets of a bridged read and write, the APB reset at
+       each of 8 ``pclk`` offsets, and the observation reset at each of 72 ``obs_clk`` cycles of
+       a capture. Every transfer completes, data and register contents follow the interface
+       document, counts do not change, and captures that completed before the reset are
+       recorded correctly.
+     - Resets, Capture handshake
+     - DR-6
+   * - ``apb``
+     - Read and write of every register, byte strobes, read-only, write-only and unmapped
+       addresses, ``CAPTURE_COUNT`` outside 8 to 64, start and swap together, tap readback,
+       manual swap, tap writes and swap requests while a swap is pending at eight distances from
+       a boundary, start during a pending manual swap, refusals during an adaptation and a
+       running transform.
+     - Register map, Collisions
+     - DR-16, S2-6, R4-4
+   * - ``capture``
+     - Ten pairs at loop delays 1450, 1450, 1449, 1448, 1447, 0, 1, 2, 3 and 700 samples, a
+       two-word ``tx_valid`` gap every 61 words, and an ``obs_valid`` gap inside the capture of
+       pair 2, which must be discarded, counted and retaken. Taps against the models.
+     - Capture and alignment, Phase bookkeeping
+     - DR-3, DR-10, DR-13, S2-3
+   * - ``repeat``
+     - Two adaptations on one mismatch, whose taps agree with the models and within 8 LSB of each
+       other, then a third after the gain of sub-DAC 1 changes to 1.06.
+     - Capture and alignment, Solver
+     - DR-2, R4-3, R5-4
+   * - ``narrowband``
+     - One adaptation on a single 0.5 GHz carrier with the flag limit at 62. Status, flagged count
+       and swap decision against the models, taps bounded.
+     - Solver, Refit
+     - DR-4, S2-2, R3-3, R4-2
+   * - ``matched``
+     - A matched DAC behind a common 0.3-sample delay. Taps against the models.
+     - Solver
+     - R3-1, R4-1, R5-1
+   * - ``lowexcite``
+     - Traffic at 0.4 of the workload's amplitude with an excitation threshold that flags
+       about a third of the bins and a flag limit of 8. No swap, ``fail`` interrupt, flag bit and
+       flagged count against the models.
+     - Solver, Sequencing
+     - DR-4
+
+Every run also checks each DAC word against the filter formula, ``dac_valid`` against
+``tx_valid`` seven cycles earlier (so the latency is checked at every word), zero DAC words in
+every cycle of a core reset, and every pair record that it reads.
+A record must name the lowest lag of the largest sign agreement between the history, rebuilt from
+the DAC words seen at the pins, and a capture of 64 valid observation words that ended three or
+four words before the freeze, as the testbench sent them.
+
+Figures
+-------
+
+The workload run measures the figures from the ports and registers alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured as
+     - Limit
+   * - ``capture_pair_cycles``
+     - the longest time between two new pair records, polled over APB (within about 50 cycles)
+     - 10,000
+   * - ``solve_refit_cycles``
+     - from the last ``STATUS`` poll that shows a state before the solve to the rise of ``irq``,
+       so it also holds the wait for the block boundary and the interrupt's synchronizer
+     - 20,000
+   * - ``latency_cycles``
+     - from the first valid transmit word after reset to the first ``dac_valid``
+     - 8
+
+Not covered
+-----------
+
+- No run has an observation clock off in frequency (S2-4, R3-2), and the loop delay is always a
+  whole number of samples.
+- The DAC model has no DC offset (R3-5, R5-3), no hold droop and no common bandwidth.
+- The FFT's rescale bounds at full scale (DR-19, R3-7) are left to the unit testbench, because the
+  adaptation windows stay below full scale.
+- ``test_mode`` and ``scan_en`` are held low.
