@@ -1,0 +1,99 @@
+source $::env(TECH_TCL)
+set_thread_count $::env(THREADS)
+
+# LIBRARIES
+# The kit's Liberty has timing groups on output pins, and the macros' one view serves both corners.
+suppress_message STA 1212
+suppress_message STA 1140
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+define_corners ss ff
+foreach lib [concat $libs_ss $macro_libs] {
+    read_liberty -corner ss $lib
+}
+foreach lib [concat $libs_ff $macro_libs] {
+    read_liberty -corner ff $lib
+}
+
+proc block {} {
+    return [ord::get_db_block]
+}
+
+proc um {dbu} {
+    return [expr {double($dbu) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[block] getDbUnitsPerMicron])}]
+}
+
+proc snap {value grid} {
+    return [expr {round(floor($value / $grid + 1e-6)) * $grid}]
+}
+
+proc snap_up {value grid} {
+    return [expr {round(ceil($value / $grid - 1e-6)) * $grid}]
+}
+
+proc read_constraints {} {
+    set ::env(FLOW_SCAN_FREE) 1
+    foreach sdc $::env(SDC_FILES) {
+        read_sdc $sdc
+    }
+}
+
+proc set_parasitics {} {
+    source $::rc_tcl
+    # The kit gives M8 and M9 no resistance, which stops the grid analysis.
+    set_layer_rc -layer M8 -resistance 0.01 -capacitance 0.1
+    set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.1
+    set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
+}
+
+proc set_repair_cells {} {
+    set barred {}
+    foreach name $::all_cells {
+        if {$name ni $::repair_cells} { lappend barred */$name }
+    }
+    set_dont_use $barred
+}
+
+# Reads the stage's starting database and the flow's constraints.
+proc load_stage {odb} {
+    read_db $odb
+    read_constraints
+    set_parasitics
+    set_repair_cells
+}
+
+proc save_stage {name} {
+    write_db $::env(OUT_DIR)/$name.odb
+}
+
+# Macros of one master whose names match a pattern, in natural order of their names.
+proc find_macros {master {pattern *}} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
+}
+
+proc macro_width {inst} {
+    return [um [[$inst getMaster] getWidth]]
+}
+
+proc macro_height {inst} {
+    return [um [[$inst getMaster] getHeight]]
+}
+
+# Places a macro by the lower-left corner of its outline.
+proc place_macro_at {inst x y orient} {
+    $inst setOrient $orient
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus FIRM
+}

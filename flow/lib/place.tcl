@@ -1,0 +1,32 @@
+source flow/lib/open.tcl
+source flow/lib/report.tcl
+set block_dir $::env(BLOCK_DIR)
+load_stage $::env(IN_ODB)
+source $block_dir/scan.tcl
+
+# GLOBAL PLACEMENT
+global_placement -skip_io -density $::env(PLACE_DENSITY)
+source $block_dir/pins.tcl
+buffer_ports
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# SCAN CHAINS
+scan_stitch $::env(SYNCHRONIZERS)
+global_connect
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100 -verbose
+
+# DETAILED PLACEMENT
+# Repair can drop a buffer deep in the keep-out, where no row lies within the default reach.
+detailed_placement -max_displacement {2000 400}
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+global_connect
+report_stage place $::env(UNITS)
+check_setup -verbose > $::env(OUT_DIR)/place_check_setup.rpt
+save_stage place

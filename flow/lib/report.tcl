@@ -1,0 +1,42 @@
+# Worst setup path ending in each top-level unit, so each unit's owner sees its own long paths. A flop
+# named after a top-level net has no unit prefix, so those paths are listed under top with their start.
+proc report_unit_paths {file units} {
+    set out [open $file w]
+    puts $out [format "%-16s %10s  %-64s %s" unit slack_ps endpoint startpoint]
+    set endpoints [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"]
+    foreach unit [concat $units top] {
+        if {$unit eq "top"} {
+            set pins {}
+            foreach pin $endpoints {
+                set name [get_full_name $pin]
+                set prefixed 0
+                foreach other $units {
+                    if {[string match $other.* $name]} { set prefixed 1 }
+                }
+                if {!$prefixed} { lappend pins $pin }
+            }
+        } else {
+            set pins [get_pins -quiet -of_objects [get_cells -quiet $unit.*] -filter "direction == input"]
+        }
+        if {![llength $pins]} continue
+        set paths [find_timing_paths -to $pins -path_delay max -group_path_count 1]
+        if {![llength $paths]} continue
+        set path [lindex $paths 0]
+        puts $out [format "%-16s %10.1f  %-64s %s" $unit [get_property $path slack] \
+            [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+    }
+    close $out
+}
+
+proc report_stage {name units} {
+    set dir $::env(OUT_DIR)
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $dir/${name}_setup.rpt
+    report_checks -path_delay min -group_path_count 5 -digits 1 > $dir/${name}_hold.rpt
+    report_unit_paths $dir/${name}_units.rpt $units
+    set summary [open $dir/${name}_summary.rpt w]
+    puts $summary "wns_ps [format %.1f [sta::worst_slack -max]]"
+    puts $summary "tns_ps [format %.1f [sta::total_negative_slack -max]]"
+    puts $summary "hold_wns_ps [format %.1f [sta::worst_slack -min]]"
+    puts $summary "instances [llength [[block] getInsts]]"
+    close $summary
+}

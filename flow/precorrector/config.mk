@@ -1,0 +1,25 @@
+# DESIGN
+export DESIGN           = precorrector
+top_parameter           = $(shell sed -n 's/^ *parameter $(1) *= *\([0-9]*\).*/\1/p' rtl/$(DESIGN).v)
+export TAPS            ?= $(call top_parameter,TAPS)
+export SCAN_CHAINS     ?= $(call top_parameter,SCAN_CHAINS)
+export CLOCK_PERIOD_PS  = 1000
+export TOP_PARAMS       = TAPS $(TAPS) SCAN_CHAINS $(SCAN_CHAINS)
+
+# FLOORPLAN
+export CORE_UTILIZATION = 52
+export ASPECT_RATIO     = 1.5
+export CORE_MARGIN      = 2.16
+export KEEPOUT_WIDTH    = 0.2
+export KEEPOUT_HEIGHT   = 0.3333333
+export MACRO_ROW_HALO   = 1
+export ACC_CHANNEL      = 20
+export NORTH_CHANNEL    = 16
+export CAPTURE_CHANNEL  = 16
+export MIN_ROW_GAP      = 14
+
+# SCAN
+export SCAN_MAX_LENGTH  = 600
+
+# PLACEMENT
+export PLACE_DENSITY    = 0.62
