@@ -9,7 +9,8 @@ refill rule, the pipelined DAC clear and the swap-pending rule) were reviewed ag
 with only the requirements and the changed plan.
 Each finding below gives the failing case, its severity, the fix or the reason for none, and the
 test or run that covers it.
-The last column says where that test or run stands at the commit that the README names.
+The last column says where that test or run stands at the commit that the README names: a listed
+miss is a test that runs and fails and stands in ``tb/pending`` or as a strict expected failure.
 
 First review of the plan
 ------------------------
@@ -30,21 +31,21 @@ First review of the plan
      - serious
      - The limits hold every named port at its budget in ``func``.
      - ``sdc`` in every sign-off run and in ``--early`` in CI
-     - open
+     - ``--early`` in CI
    * - DR-2
      - With the filter input in the history, an adaptation measured the corrected DAC and the next
        adaptation undid the correction.
      - serious
      - The history records the DAC codes as sent, so the taps are absolute.
      - bench run with two adaptations in a row
-     - open
+     - listed miss (``repeat``)
    * - DR-3
      - A ``tx_valid`` or ``obs_valid`` gap inside a window shifted the history against the capture.
      - serious
      - The history writes every cycle, and a capture with an ``obs_valid`` gap is discarded,
        counted and retaken.
      - bench runs with both gaps inside a capture
-     - open
+     - passes (``capture``)
    * - DR-4
      - A singular ``S_xx`` (M below 4, or a narrowband carrier) blew up the pivot reciprocal and
        swapped nonsense taps in.
@@ -52,76 +53,76 @@ First review of the plan
      - M from 8 to 64, diagonal load, pivot floor, flagged bins keep their solution, no swap when
        too many bins are flagged or a tap saturates.
      - bench runs with a single tone and with M = 8
-     - open
+     - ``lowexcite`` passes, ``narrowband`` listed miss
    * - DR-5
      - Per-phase fits could not cancel a skew, which needs corrections on all four phases.
      - serious
      - Superseded by the adjacent-sample taps and the direct inverse estimate (second review,
        cases 1 and 2).
      - model image-suppression test and closed-loop bench run
-     - open
+     - passes (``workload``, ``test_skew_white``)
    * - DR-6
      - An APB transfer in the first ``pclk`` cycle after ``presetn`` rose was lost or hung.
      - serious
      - ``pready`` low in reset, and an access phase whose setup phase fell in reset is accepted.
      - bench run with a write and a read in the first cycle after ``presetn`` rises
-     - open
+     - passes (``resets``, ``crossing``)
    * - DR-7
      - Seven complex multipliers in the slices put the cell and area budget too low.
      - serious
      - One central multiply-accumulate with a working register beside each accumulator macro.
      - first synthesis records cells and area per unit in ``runs/``
-     - open
+     - recorded (run r05)
    * - DR-8
      - 2,958 macro inputs each need 50 ps of hold, and hold buffers were not budgeted.
      - serious
      - Macro clock arrival planned against the input registers, delay cells in the hold list,
        buffers counted per macro group.
      - first clock-tree run
-     - open
+     - not run yet (no clock tree)
    * - DR-9
      - Single-point bumps on the thin M9 read 2.7% of static drop.
      - serious
      - Each bump is a 16 um pad fed along the M9 straps under it, on a 50 um grid per rail.
      - sign-off ``ir`` on the first routed run
-     - open
+     - not run yet (not routed)
    * - DR-10
      - The window starts at any sample, so window phase and DAC phase differ for three of four
        delays.
      - serious
      - Spectra in DAC-phase order with the one-sample phase factor, offset in each pair record.
      - bench and model runs with loop delays covering all four residues
-     - open
+     - passes (``capture``)
    * - DR-11
      - The east side above the keep-out was over-full.
      - minor
      - Seventh accumulator in the north row, capture register files as two facing pairs.
      - floorplan check in CI
-     - open
+     - floorplan check passes (``check-floorplan``)
    * - DR-12
      - Correlation, unload and refit cycle counts were low.
      - minor
      - Budget table corrected, two bins interleaved in the solver.
      - measured figures of the workload run
-     - open
+     - passes (``workload`` figures)
    * - DR-13
      - The loop-delay limit was overstated.
      - minor
      - About 1,450 samples, and a peak in the last lags or below threshold is rejected.
      - largest-delay bench run
-     - open
+     - passes (``capture``)
    * - DR-14
      - Blockages alone leave rows, rails and taps in the keep-out.
      - minor
      - No rows in the keep-out.
      - floorplan check in CI
-     - open
+     - floorplan check passes (``check-floorplan``)
    * - DR-15
      - The plan's utilization differs from sign-off's, which counts the keep-out.
      - minor
      - The project's script reports the plan's figure, and the README says which is which.
      - floorplan check in CI
-     - open
+     - floorplan check passes (``check-floorplan``)
    * - DR-16
      - M out of range, a new M during an adaptation, twiddle writes during a transform and a
        manual tap write at the swap were undefined.
@@ -129,7 +130,7 @@ First review of the plan
      - M sampled at start with ``pslverr`` outside 8 to 64, twiddle writes refused while the
        engine runs, manual taps through the shadow bank and an explicit swap.
      - APB bench run
-     - open
+     - passes (``apb``)
    * - DR-17
      - ``ASYNC_DFFH`` does not exist in the kit, and the platform bars ``SDF*``, ``ICG*`` and
        ``*xp*``.
@@ -137,46 +138,39 @@ First review of the plan
      - Reset synchronizers on ``DFFASRHQNx1``, clock gates instantiated, scan flops swapped in by
        script, delay cells for hold repair only.
      - synthesis and placement runs
-     - open
+     - synthesis and placement run (r05)
    * - DR-18
      - The synchronous reset reached the DAC outputs cycles after ``rst_n`` fell.
      - minor
      - Superseded by second review case 5: the clear passes through the two-stage reset pipeline
        and takes effect on the third ``clk`` edge.
      - core reset bench run
-     - open
+     - passes (``resets``)
    * - DR-19
      - A radix-2 butterfly grows a component by up to 1 + sqrt(2).
      - minor
      - Rescale thresholds, since lowered by one to 13,572 and 27,144 (finding R3-7).
      - full-scale FFT vectors from the model
-     - open
+     - passes (FFT unit bench)
    * - DR-20
      - Bit-exact checking needs to know which windows were taken.
      - minor
      - Pair record readable over APB, last swap word, stated tie-break.
      - workload run
-     - open
+     - passes (``workload``)
    * - DR-21
      - The locked cell ceiling of 100,000 is loose against about 50,000.
      - minor
      - Not changed: the ceiling is twice the estimate, and the sizing parameter and the recorded
        counts hold the design near the estimate.
      - first synthesis records
-     - open
+     - recorded (run r05)
    * - DR-22
      - The limits hold neither the fixed latency nor the SLVT share.
      - minor
      - The bench asserts the latency at every word, and the project's script counts SLVT cells.
      - filter bench run, SLVT count script
-     - open
-
-Second review of the plan
--------------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 30 8 28 18 10
+     - latency passes (``filter``); SLVT count not written yet
 
    * - ID
      - Failing case
@@ -192,7 +186,7 @@ Second review of the plan
      - Taps act on adjacent full-rate samples, and the solver keeps the matching diagonal and
        neighbouring entries of the inverse.
      - model image-suppression test, closed-loop bench run
-     - open
+     - passes (``test_skew_white``, ``workload``)
    * - S2-2
      - A single 0.5 GHz carrier gives a rank-one ``S_xx``, and the loaded solve made the fit
        independent of which sub-DAC was wrong.
@@ -201,7 +195,7 @@ Second review of the plan
        fraction of their own trace, so unexcited directions tend to unit gain and the excited one
        is corrected.
      - single-carrier model test and bench run
-     - open
+     - reference passes, bench ``narrowband`` listed miss
    * - S2-3
      - A capture could start before the history refilled after a freeze, so part of its window
        matched codes that were never stored.
@@ -209,7 +203,7 @@ Second review of the plan
      - After a resume or a core reset the history writes 256 consecutive words before a capture
        may start.
      - back-to-back pairs at the maximum loop delay
-     - open
+     - passes (``capture``)
    * - S2-4
      - With an asynchronous ADC clock 10 ppm off, pairs 8,500 cycles apart differ by up to half a
        sample of residual delay, and accumulation mixes them into a false mismatch of about 13% in
@@ -218,7 +212,7 @@ Second review of the plan
      - Not fixed: per-pair fractional-delay removal is not built. Wideband traffic with equal phase
        energies averages the residual into the common response, which the normalisation removes.
      - ppm-offset bench run, listed as a weakness
-     - open
+     - open, not built
    * - S2-5
      - Clearing the DAC outputs from the synchronizer's asynchronous output could capture the clear
        in some bits only and send +8191 for one cycle.
@@ -226,7 +220,7 @@ Second review of the plan
      - The clear passes through two ``clk`` flops and is timed normally, three edges after
        ``rst_n`` falls.
      - core reset bench run at every phase of ``rst_n`` against ``clk``
-     - open
+     - passes (``resets``)
    * - S2-6
      - A manual tap write during the wait for a block boundary mixed a second tap set into the
        bank being swapped in.
@@ -234,21 +228,7 @@ Second review of the plan
      - Tap writes and swap requests are refused with ``pslverr`` while any swap is pending, and the
        pending state is readable.
      - APB bench run with writes on each side of the boundary
-     - open
-
-Review of the changed plan
---------------------------
-
-The reviewer checked the three changes with a floating-point model of the adaptation path (the
-block-floating-point transform and the fixed-point solver were not modelled) and found the
-adjacent-sample taps, the refill rule and the pipelined DAC clear sound.
-A 1 ps skew on one sub-DAC with white traffic to 4 GHz gave 4.05 dB of image reduction against
-4.07 dB for the best possible twelve taps, where taps four samples apart reached 0.18 dB.
-The findings against the solver and the refit follow.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 30 8 28 18 10
+     - passes (``apb``)
 
    * - ID
      - Failing case
@@ -264,7 +244,7 @@ The findings against the solver and the refit follow.
      - Each bin's common part ``Cc`` (built from the mean of every wrapped diagonal) is divided
        out, keeping ``C * Cc^-1`` (see R4-1, which replaced a first-order subtraction).
      - closed-loop bench run on a matched DAC with a fractional loop delay
-     - open
+     - reference and bench ``matched`` listed misses
    * - R3-2
      - An observation clock 10 ppm off the DAC clock moves the fractional delay by 0.8 sample
        between pairs, and the cross-spectra lose coherence (images 8.4 dB worse in the model).
@@ -272,7 +252,7 @@ The findings against the solver and the refit follow.
      - Not fixed, as S2-4. The integration notes require the observation ADC clock to be
        frequency-locked to the DAC clock.
      - ppm-offset bench run, listed as a weakness
-     - open
+     - open, not built
    * - R3-3
      - A single 0.5 GHz carrier with a 1.02 gain error excites only bin 32, and the time-zero
        coefficient over 128 points diluted its correction to 0.06 LSB. The first adaptation after
@@ -281,20 +261,20 @@ The findings against the solver and the refit follow.
      - Taps are the mean over the valid bins only, each bin has a valid bit cleared at the start of
        every solve (see R4-3), and a bin that is not valid reads as zero.
      - single-carrier bench run
-     - open
+     - reference passes, bench ``narrowband`` listed miss
    * - R3-4
      - A tone at exactly 1.0 or 3.0 GHz falls in sub-stream bin 64, which is not stored, so every
        bin is flagged.
      - minor
      - Not fixed. The adaptation ends without a swap and status reports too many flagged bins.
      - listed as a weakness
-     - open
+     - open, not built
    * - R3-5
      - A DC offset of 0.5% of full scale on one sub-DAC added images at -50 dBc to a matched DAC.
      - minor
      - Bin 0 is never solved.
      - model test with an offset
-     - open
+     - passes (``test_dc_offset``)
    * - R3-6
      - The plan did not tie the time +1 or -1 of a wrapped neighbour to a sign convention, and the
        wrong reading loses the wrapped tap.
@@ -302,50 +282,35 @@ The findings against the solver and the refit follow.
      - An entry that reads the next group is read at time -1, one that reads the previous group
        at time +1.
      - skew case of the closed-loop bench run
-     - open
+     - passes (``test_skew_white``)
    * - R3-7
      - The transform's rescale bounds were one too high: a peak of 13,573 with the rounded
        twiddle 5,793 reaches 32,769.
      - minor
      - Bounds of 13,572 and 27,144.
      - full-scale transform vectors
-     - open
+     - passes (FFT unit bench)
    * - R3-8
      - A word with ``tx_valid`` low after a valid word got a non-zero code from its neighbour
        taps, against the text that such words leave as zeros.
      - minor
      - Such words leave as zero codes, and their zero samples still enter the neighbours' sums.
      - filter bench run with ``tx_valid`` gaps
-     - open
+     - passes (``filter``)
    * - R3-9
      - In silicon the DAC clear can land on the third or the fourth edge.
      - minor
      - The specification states that each reset boundary may move by one edge when the pin changes
        close to an edge.
      - core reset bench run
-     - open
+     - passes (``resets``)
    * - R3-10
      - A swap requested a few cycles before a block boundary had no defined swap word.
      - minor
      - The filter's section states how many cycles before a boundary a request must arrive to take
        effect there.
      - filter bench run with requests in each cycle before a boundary
-     - open
-
-Review of the revised solver and refit
---------------------------------------
-
-The solver and refit sections were revised after the review above and reviewed again in the same
-way, with a model on ideal per-bin spectra.
-The reviewer found the removal of a time-invariant common response exact (a matched DAC with a
-residual loop delay of 0.1, 0.25 or 0.45 sample, hold droop alone or a common 10 GHz bandwidth gave
-taps below 1e-12 before rounding), bin 0's exclusion complete for a DC offset, the division by the
-number of valid bins exact from one valid bin to 63, and the time convention of wrapped neighbours
-right (reversing it gave -48.9 dBc where the stated one gave -54.2 dBc for a 1 ps skew).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 30 8 28 18 10
+     - passes (``filter``)
 
    * - ID
      - Failing case
@@ -361,7 +326,7 @@ right (reversing it gave -48.9 dBc where the stated one gave -54.2 dBc for a 1 p
      - ``E = C * Cc^-1 - I`` with ``Cc`` inverted exactly through its four-point transform (four
        reciprocals a bin). In the reviewer's model this gives -87.2 dBc at every delay.
      - closed-loop bench run with a fractional loop delay
-     - open
+     - reference ``test_gain_with_residual_delay`` listed miss
    * - R4-2
      - Traffic confined to one 1 GHz zone excites each valid bin in one direction only, and the
        mean over bins corrects it only in part: a 1.02 gain with a single 0.5 GHz carrier went from
@@ -371,7 +336,7 @@ right (reversing it gave -48.9 dBc where the stated one gave -54.2 dBc for a 1 p
        in the reviewer's model) and a common-response prior in the load would fix it, at the cost of
        a 12x12 real solve in place of the inverse transforms.
      - single-carrier bench run, listed as a weakness
-     - open
+     - open, listed weakness
    * - R4-3
      - With valid bits cleared only by the core reset, a narrowband adaptation after a broadband
        one kept the old solutions of every other bin, so the taps could not follow a drifting
@@ -379,26 +344,14 @@ right (reversing it gave -48.9 dBc where the stated one gave -54.2 dBc for a 1 p
      - serious
      - Valid bits are cleared at the start of every solve, and flagged bins are left out.
      - two adaptations in a row with a changed mismatch
-     - open
+     - reference passes, bench ``repeat`` listed miss
    * - R4-4
      - A single carrier leaves 62 bins flagged, and the flag limit had no stated range or reset
        value.
      - minor
      - The limit runs from 0 to 63 and resets to 62, and a swap also needs at least one valid bin.
      - APB bench run (reset values) and single-carrier run
-     - open
-
-Closed-loop reference checks
-----------------------------
-
-The floating-point reference of the adaptation (``model/reference.py``) runs the specification's
-algorithm in a closed loop through a DAC model, with eight pairs of linear 512-sample windows, and
-``tests/model/test_adaptation.py`` holds its figures.
-It found that the exactness claimed above for a common response holds only for circular windows.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 30 8 28 18 10
+     - passes (``apb``)
 
    * - ID
      - Failing case
@@ -420,7 +373,7 @@ It found that the exactness claimed above for a common response holds only for c
        improvement (R5-2).
      - ``test_matched_common_response``, ``test_gain_with_residual_delay``,
        ``test_bandwidth_white``, ``test_loop_delay_residues``
-     - open
+     - listed misses in the reference and bench
    * - R5-2
      - Traffic that stops short of Nyquist leaves unexcited directions in some bins and puts
        systematic fractions of an LSB on the neighbour taps (0.4 LSB for traffic to 3.8 GHz, about
@@ -429,17 +382,48 @@ It found that the exactness claimed above for a common response holds only for c
      - serious
      - Not fixed, a form of R4-2 that the same weighted fit would cure.
      - ``test_gain_white``, listed miss
-     - open
+     - listed miss (``test_gain_white``)
    * - R5-3
      - The taper spreads a sub-DAC's DC offset into bin 1, where it saturated the taps.
      - minor
      - Bins 0 and 1 are never solved.
      - ``test_dc_offset``
-     - passes in the reference
+     - passes (``test_dc_offset``)
    * - R5-4
      - With the taper, one tap of the repeated adaptation lies at a rounding boundary and flips by
        one LSB between two adaptations on the same mismatch.
      - minor
      - None needed: the taps are absolute and agree within one LSB.
      - ``test_repeat_within_one_lsb`` passes, ``test_repeat_and_follow`` is a listed miss
+     - ``test_repeat_within_one_lsb`` passes
+
+Findings of the testbench
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R6-1
+     - A periodic test tone makes the sign correlation peak once per tone period, and the lowest lag
+       wins. A 0.516 GHz tone (33 cycles in 512 samples) with a loop delay of 42 aligned every pair
+       at lag 35, 31 samples off, which scrambles the DAC-phase assignment.
+     - serious
+     - Not fixed. The loop delay must be known to within half a tone period, or the traffic must not
+       be periodic within the lag range.
+     - bench record check, listed as a weakness
      - open
+   * - R6-2
+     - The fixed-point solver and refit, bit-exact with their own models, lie up to 11 LSB from the
+       floating-point reference on a matched DAC and saturate on a single carrier where the reference
+       swaps bounded taps.
+     - serious
+     - Under investigation in the solver's arithmetic.
+     - ``matched``, ``narrowband``, ``repeat``
+     - listed misses
