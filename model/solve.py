@@ -378,7 +378,10 @@ def operand_b(code, conj, regs, recips):
 
 
 def execute(op, regs, recips, order):
-    """One operation on the register file; returns the result of a CMAC operation."""
+    """One operation on the register file.
+
+    Returns the result of a CMAC operation, or for a reciprocal whether its input was floored.
+    """
     kind, dest, a, b, c, c_addr, conj_a, conj_b, subtract, remap = op
     if remap:
         phase, column = divmod(a - 10, 4)
@@ -391,7 +394,7 @@ def execute(op, regs, recips, order):
     pi = ar * bi + ai * br
     if kind == OP_RECIP:
         recips[dest] = reciprocal(pr, subtract)
-        return None
+        return pr < FLOOR
     rr = shift_round(pr, shift)
     ri = shift_round(pi, shift)
     if c == C_ENTRY:
@@ -443,7 +446,7 @@ def unpack(word, taps):
 
 
 def solve_bin(entries, bin_index, taps):
-    """Solution words of one bin for phases 0..3, and the final register file."""
+    """Solution words of one bin for phases 0..3, whether a pivot was floored, and the registers."""
     scanned = scan(entries, 0)
     order = scanned["order"]
     mu, quarter = bin_constants(bin_index)
@@ -451,8 +454,10 @@ def solve_bin(entries, bin_index, taps):
     regs[MU[1]] = mu
     regs[QUARTER_TWIDDLE] = quarter
     recips = [(0, 0)] * 8
+    floored = False
     for op in HEADS[taps]:
-        execute(op, regs, recips, order)
+        if execute(op, regs, recips, order) is True:
+            floored = True
     values = []
     for op in TAILS[taps]:
         result = execute(op, regs, recips, order)
@@ -463,13 +468,14 @@ def solve_bin(entries, bin_index, taps):
         entries_out = [(quantise(re, taps), quantise(im, taps))
                        for re, im in values[phase * taps:(phase + 1) * taps]]
         words.append(pack(entries_out, taps))
-    return words, regs
+    return words, floored, regs
 
 
 def solve(bins, threshold, memory, taps=3):
     """One solve of all bins: memory words, valid bits and the flagged count.
 
     Bins 0 and 1 are never solved. A flagged bin is not valid and its words are not written.
+    A bin is flagged when its trace is below the threshold or a pivot falls to the floor.
     """
     flagged = 0
     memory = list(memory)
@@ -479,7 +485,10 @@ def solve(bins, threshold, memory, taps=3):
         if scan(entries, threshold)["flagged"]:
             flagged += 1
             continue
-        words, _ = solve_bin(entries, bin_index, taps)
+        words, floored, _ = solve_bin(entries, bin_index, taps)
+        if floored:
+            flagged += 1
+            continue
         for phase in range(4):
             memory[4 * bin_index + phase] = words[phase]
         valid[bin_index] = True

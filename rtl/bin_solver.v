@@ -60,6 +60,8 @@ module bin_solver #(
   reg [31:0]  instr;
   reg [7:0]   tail_order;
   reg         tail_flagged;
+  reg         head_floored;  // a pivot of the head's bin fell to the floor
+  reg         tail_floored;
   reg         a_release;
   reg         a_empty;
   reg [1:0]   x_empty;
@@ -188,6 +190,7 @@ module bin_solver #(
   wire signed [19:0] result_im;
   wire               recip_done;
   wire [2:0]         recip_dest;
+  wire               recip_floored;
   wire [17:0]        recip_quotient;
   wire [4:0]         recip_shift;
 
@@ -233,6 +236,7 @@ module bin_solver #(
       upcoming     <= second;
       tail_order   <= next_order;
       tail_flagged <= loader_flagged[head_bin[0]];
+      tail_floored <= head_floored;
     end else if (issue | skip) begin
       pc       <= pc + 8'd1;
       at_end   <= (pc == LENGTH - 8'd1);
@@ -440,16 +444,17 @@ module bin_solver #(
   );
 
   solver_reciprocal u_reciprocal (
-    .clk       (clk),
-    .rst       (rst),
-    .start     (product_valid),
-    .dest      (product_dest),
-    .quarter   (product_quarter),
-    .product   (product),
-    .done      (recip_done),
-    .done_dest (recip_dest),
-    .quotient  (recip_quotient),
-    .shift     (recip_shift)
+    .clk          (clk),
+    .rst          (rst),
+    .start        (product_valid),
+    .dest         (product_dest),
+    .quarter      (product_quarter),
+    .product      (product),
+    .done         (recip_done),
+    .done_dest    (recip_dest),
+    .done_floored (recip_floored),
+    .quotient     (recip_quotient),
+    .shift        (recip_shift)
   );
 
   solver_loader u_loader (
@@ -475,11 +480,24 @@ module bin_solver #(
     .tag_flagged (loader_flagged)
   );
 
+  // FLAGGED BINS
+  // A pivot at the floor means the entries are not positive definite, so the bin is flagged once it
+  // leaves the tail. Every head pivot has returned before the last operation of its period issues.
+  wire floor_flag = x_free & ~tail_flagged & tail_floored;
+
+  always @(posedge clk) begin
+    if (start & ~busy | boundary) begin
+      head_floored <= 1'b0;
+    end else if (recip_done & recip_floored & ~recip_dest[2]) begin
+      head_floored <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
     if (rst | (start & ~busy)) begin
       flagged_count <= 7'd0;
-    end else if (loader_flag) begin
-      flagged_count <= flagged_count + 7'd1;
+    end else if (loader_flag | floor_flag) begin
+      flagged_count <= flagged_count + {6'd0, loader_flag} + {6'd0, floor_flag};
     end
   end
 
@@ -554,7 +572,7 @@ module bin_solver #(
     if (rst | (start & ~busy)) begin
       valid       <= 64'd0;
       valid_count <= 7'd0;
-    end else if (x_free & ~tail_flagged) begin
+    end else if (x_free & ~tail_flagged & ~tail_floored) begin
       valid[tail_bin] <= 1'b1;
       valid_count     <= valid_count + 7'd1;
     end

@@ -8,6 +8,7 @@ module solver_reciprocal (
   input  wire signed [40:0] product,   // units of 2^-32
   output reg                done,
   output reg  [2:0]         done_dest,
+  output reg                done_floored,
   output reg  [17:0]        quotient,  // 1/x = quotient * 2^-shift in units of 2^-16
   output reg  [4:0]         shift
 );
@@ -36,6 +37,7 @@ module solver_reciprocal (
   reg [39:0] normal_value;
   reg [5:0]  normal_lead;
   reg        normal_quarter;
+  reg        normal_floored;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -47,6 +49,7 @@ module solver_reciprocal (
     normal_value <= floored;
     normal_lead    <= lead;
     normal_quarter <= quarter;
+    normal_floored <= below_floor;
   end
 
   // DIVISION
@@ -55,6 +58,7 @@ module solver_reciprocal (
   reg         running;
   reg         align_valid;
   reg  [2:0]  run_dest;
+  reg         run_floored;
   reg  [19:0] divisor;
   reg  [19:0] divisor_double;
   reg  [19:0] divisor_triple;
@@ -73,6 +77,7 @@ module solver_reciprocal (
     end
     if (normal_valid) begin
       run_dest       <= normal_dest;
+      run_floored    <= normal_floored;
       divisor        <= {2'b00, aligned[17:0]};
       divisor_double <= {1'b0, aligned[17:0], 1'b0};
       run_shift      <= normal_shift[4:0];
@@ -113,9 +118,10 @@ module solver_reciprocal (
       partial   <= {partial[13:0], digit};
     end
     if (running & (step == 4'd8)) begin
-      done_dest <= run_dest;
-      quotient  <= {partial, digit};
-      shift     <= run_shift;
+      done_dest    <= run_dest;
+      done_floored <= run_floored;
+      quotient     <= {partial, digit};
+      shift        <= run_shift;
     end
   end
 

@@ -58,9 +58,15 @@ The raw traces (sums of the 32-bit diagonal entries, 34 bits) are scaled like th
 (real part only) and of ``S_xy`` (real and imaginary parts).
 The imaginary part of every ``S_yy`` diagonal entry is set to zero.
 
-Excitation test.
+Flagged bins.
 A bin is flagged when the raw trace of ``S_yy`` (34-bit signed sum of the real parts of entries
-0, 4, 7 and 9) is below ``excite_threshold`` taken as an unsigned number.
+0, 4, 7 and 9) is below ``excite_threshold`` taken as an unsigned number, or when one of its four
+pivots falls to the floor.
+After normalisation the largest part of ``S_yy`` is at least 0.5, and it is bounded by a diagonal
+entry, so the load is at least 2^-11 and every pivot of a positive semidefinite ``S_yy`` is at
+least twice the floor.
+A pivot at the floor therefore means that the rounded entries are no longer positive semidefinite
+(a single carrier at low loopback level does this), and the bin's ``E`` would be meaningless.
 
 Pivot order.
 Without pivoting, a single-carrier bin whose first phase carries little power gives
@@ -144,10 +150,13 @@ It clears every valid bit, ``valid_count`` and ``flagged_count``.
    * - 0 and 1
      - never set
      - neither count
-   * - 2 to 63, flagged
+   * - 2 to 63, trace below the threshold
      - stays clear
      - ``flagged_count``
-   * - 2 to 63, not flagged
+   * - 2 to 63, a pivot at the floor
+     - stays clear
+     - ``flagged_count``, when the bin leaves the tail
+   * - 2 to 63, neither
      - set
      - ``valid_count``
 
@@ -241,10 +250,10 @@ slow-corner libraries, with the memory macro as a black box.
      - below 2^-5.2
      -
    * - cells, ``bin_solver`` with its memory wrapper
-     - 34,472
+     - 34,023
      - about 14,000 for solver and refit together
    * - cells, ``tap_refit``
-     - 2,471
+     - 2,460
      -
 
 The CMAC latency is 7 cycles issue to issue, that of the reciprocal unit 18 cycles, and the unit
@@ -252,6 +261,51 @@ accepts a new operand every 11 cycles.
 A period takes about 216 cycles.
 The tail's chain (mean diagonals, transform, four reciprocals, inverse transform, entries of
 ``E``) sets that length, and the head's chain of four pivots fits beside it.
+
+Accuracy
+^^^^^^^^
+
+We compare the taps of the model chain with the floating-point adaptation on the windows of the
+top-level runs.
+The first column takes the accumulator's entries as they are.
+The second feeds the solver alone with the reference's cross-spectra, rounded to 32-bit entries
+with a peak of 2^30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Largest tap difference, accumulator entries
+     - Largest tap difference, solver alone
+   * - ``matched``
+     - 11 LSB
+     - 0
+   * - ``repeat``, three adaptations
+     - 6, 7 and 8 LSB
+     - 0
+   * - ``workload``
+     - 3 LSB
+     - 0
+   * - ``narrowband``
+     - taps saturate, no swap
+     - 7 LSB (one valid bin)
+
+On wideband traffic the solver adds well under one LSB, so the difference comes from the entries.
+At the accumulator's common scale (``S = 21``) the diagonal ``S_yy`` entries of these runs are 30 to
+2,400 LSB after eight pairs, and the rounding of every pair is comparable to the diagonal load (the trace times 2^-10,
+about one LSB per pair).
+No format inside the solver can recover that.
+With an LSB 2^9 times finer (``S = 12``, which 64 pairs of 14-bit transmit and 12-bit loopback
+windows cannot overflow), the same model chain is within one LSB on ``matched``,
+``repeat`` and ``workload`` and within four LSB on ``narrowband``.
+In the ``narrowband`` run the rounding leaves ``S_yy`` indefinite in bins 31 and 33, whose pivots
+then fall to the floor and are flagged.
+Bin 32 stays valid, but its ``E`` is off by about 0.5, and the taps saturate.
+
+A single-carrier bin is also limited by the solver itself.
+Its pivots after the first are about the load alone, near 2^-9, which leaves about seven
+significant bits in the 16 fraction bits of the registers.
+This is the ``E`` error of 2^-5.2 on the unit cases, and 2^-7 on the ``narrowband`` windows.
 
 Unit testbench
 ^^^^^^^^^^^^^^
@@ -279,11 +333,12 @@ tap bus are zero while idle and that no accumulator read happens while the solve
      - mismatch, every eighth below threshold
      - mean over a partial set of bins
    * - 3
-     - single carrier, full-scale entries, random Hermitian, mismatch
-     - pivot order, 32-bit range
+     - single carrier, full-scale entries, random Hermitian, mismatch, indefinite ``S_yy`` in
+       bins 15, 31, 47 and 63
+     - pivot order, 32-bit range, pivot floor
    * - 4
-     - mismatch of 20% gain and skew, threshold zero
-     - saturated taps
+     - mismatch of 20% gain and skew, threshold zero, one zero bin
+     - saturated taps, pivot floor with the trace above the threshold
    * - 5
      - every bin below the threshold
      - ``valid_count = 0``, zero taps

@@ -44,7 +44,7 @@ def bin_entries(rng, kind, bin_index, gain, skew):
     if kind == "zero":
         return [(0, 0)] * 26
     response = mismatch_response(rng, bin_index, gain, skew)
-    if kind == "carrier":
+    if kind in ("carrier", "indefinite"):
         sent = rng.standard_normal((4, 1)) + 1j * rng.standard_normal((4, 1))
         sent = sent @ np.ones((1, 64))
     else:
@@ -52,6 +52,10 @@ def bin_entries(rng, kind, bin_index, gain, skew):
     seen = response @ sent + 1e-3 * (rng.standard_normal((4, 64)) + 1j * rng.standard_normal((4, 64)))
     syy = seen @ seen.conj().T
     sxy = sent @ seen.conj().T
+    if kind == "indefinite":
+        # Rounded accumulator entries of a single carrier can leave S_yy with negative eigenvalues
+        # larger than the diagonal load, and then a pivot falls to the floor.
+        syy = syy - 0.004 * np.trace(syy).real * np.eye(4)
     peak = max(np.abs(syy).max(), np.abs(sxy).max())
     if kind == "small":
         scale = 2.0 ** rng.uniform(4, 10) / peak
@@ -78,9 +82,9 @@ def make_solve(rng, number):
         elif number == 1:
             kind = "mismatch" if bin_index % 8 else "small"
         elif number == 2:
-            kind = ["carrier", "full", "random", "mismatch"][bin_index % 4]
+            kind = "indefinite" if bin_index % 16 == 15 else ["carrier", "full", "random", "mismatch"][bin_index % 4]
         else:
-            kind = "mismatch"
+            kind = "zero" if bin_index == 40 else "mismatch"
         kinds.append(kind)
     spread = 0.2 if number == 3 else 0.02
     gain = 1 + spread * rng.standard_normal(4)
