@@ -38,7 +38,7 @@ First review of the plan
      - serious
      - The history records the DAC codes as sent, so the taps are absolute.
      - bench run with two adaptations in a row
-     - listed miss (``repeat``)
+     - passes (``repeat``)
    * - DR-3
      - A ``tx_valid`` or ``obs_valid`` gap inside a window shifted the history against the capture.
      - serious
@@ -53,7 +53,7 @@ First review of the plan
      - M from 8 to 64, diagonal load, pivot floor, flagged bins keep their solution, no swap when
        too many bins are flagged or a tap saturates.
      - bench runs with a single tone and with M = 8
-     - ``lowexcite`` passes, ``narrowband`` listed miss
+     - passes (``lowexcite``, ``narrowband``)
    * - DR-5
      - Per-phase fits could not cancel a skew, which needs corrections on all four phases.
      - serious
@@ -195,7 +195,7 @@ First review of the plan
        fraction of their own trace, so unexcited directions tend to unit gain and the excited one
        is corrected.
      - single-carrier model test and bench run
-     - reference passes, bench ``narrowband`` listed miss
+     - passes (reference and ``narrowband``)
    * - S2-3
      - A capture could start before the history refilled after a freeze, so part of its window
        matched codes that were never stored.
@@ -244,7 +244,7 @@ First review of the plan
      - Each bin's common part ``Cc`` (built from the mean of every wrapped diagonal) is divided
        out, keeping ``C * Cc^-1`` (see R4-1, which replaced a first-order subtraction).
      - closed-loop bench run on a matched DAC with a fractional loop delay
-     - reference and bench ``matched`` listed misses
+     - bench ``matched`` passes, reference ``test_matched_common_response`` listed miss
    * - R3-2
      - An observation clock 10 ppm off the DAC clock moves the fractional delay by 0.8 sample
        between pairs, and the cross-spectra lose coherence (images 8.4 dB worse in the model).
@@ -261,7 +261,7 @@ First review of the plan
      - Taps are the mean over the valid bins only, each bin has a valid bit cleared at the start of
        every solve (see R4-3), and a bin that is not valid reads as zero.
      - single-carrier bench run
-     - reference passes, bench ``narrowband`` listed miss
+     - passes (reference and ``narrowband``)
    * - R3-4
      - A tone at exactly 1.0 or 3.0 GHz falls in sub-stream bin 64, which is not stored, so every
        bin is flagged.
@@ -344,7 +344,7 @@ First review of the plan
      - serious
      - Valid bits are cleared at the start of every solve, and flagged bins are left out.
      - two adaptations in a row with a changed mismatch
-     - reference passes, bench ``repeat`` listed miss
+     - passes (reference and ``repeat``)
    * - R4-4
      - A single carrier leaves 62 bins flagged, and the flag limit had no stated range or reset
        value.
@@ -424,6 +424,9 @@ Findings of the testbench
        floating-point reference on a matched DAC and saturate on a single carrier where the reference
        swaps bounded taps.
      - serious
-     - Under investigation in the solver's arithmetic.
+     - The cause was the accumulator's scale, which left the diagonal of ``S_yy`` at 30 to 2,400
+       LSB after eight pairs, so that one pair's rounding matched the diagonal load. The scale is now
+       set by the largest spectra the samples can give (``S = 13`` in place of 21), and a bin whose
+       pivot meets the floor is flagged.
      - ``matched``, ``narrowband``, ``repeat``
-     - listed misses
+     - passes

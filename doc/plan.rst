@@ -278,8 +278,9 @@ The accumulator keeps, summed over the pairs of one adaptation:
    S_yy[a][b] = sum of Y_a * conj(Y_b)     (Hermitian, 10 entries a <= b)
    S_xy[a][b] = sum of X_a * conj(Y_b)     (16 entries)
 
-Each is a complex value of 32-bit real and 32-bit imaginary parts at one fixed scale, so that 64
-pairs cannot overflow.
+Each is a complex value of 32-bit real and 32-bit imaginary parts at one fixed scale, chosen so
+that 64 pairs of the largest spectra the samples can give cannot overflow and the rounding of one
+pair stays well below the solver's diagonal load.
 The 26 entries of a bin lie over seven 256-bit accumulator words (four entries each, two in the
 seventh).
 
@@ -323,7 +324,8 @@ inverse takes four scalar reciprocals per bin:
 ``Cc^-1`` has the diagonals ``e[d] = 1/4 * sum over m of mu[m]^-d / lambda[m]``.
 Only the ``4 * TAPS`` entries of ``E`` that the filter realises are formed.
 
-A bin whose ``trace(S_yy)`` is below the excitation threshold is flagged and left out of the refit.
+A bin whose ``trace(S_yy)`` is below the excitation threshold, or whose factorisation meets a
+pivot at the floor, is flagged and left out of the refit.
 Bins 0 and 1 are never solved, because a DC offset on one sub-DAC appears in ``S_yy`` alone and
 would bias the taps, and the window taper spreads it into bin 1.
 Each bin has a valid bit, cleared at the start of every solve and set when the bin is solved, so

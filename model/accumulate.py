@@ -1,7 +1,7 @@
 BINS = 64
 PHASES = 4
 ENTRIES = 26
-SCALE = 21          # S, the common scale of every entry
+SCALE = 13          # S, the common scale of every entry
 EXP_SUM_LIMIT = 28  # largest exponent sum that is shifted exactly
 
 WORD_MIN = -(1 << 31)

@@ -165,9 +165,9 @@ ADAPT_CASES = {
     "repeat": dict(WIDEBAND, seed=0x4321, kernels=MISMATCH, adaptations=3, delays=[133],
                    kernels_late=dac.mismatch(gain=(1, 1.06), skew=(2, 0.06), bandwidth=(3, 0.05))),
     "narrowband": dict(WIDEBAND, seed=0x99, kernels=MISMATCH, source=1, tone_cycles=32,
-                       excite=256, flag_limit=62, delays=[42]),
+                       excite=65536, flag_limit=62, delays=[42]),
     "matched": dict(WIDEBAND, seed=0x5150, kernels=dac.mismatch(common=0.3), delays=[901]),
-    "lowexcite": dict(WIDEBAND, seed=0x10E, kernels=MISMATCH, amplitude=64, excite=57, delays=[64]),
+    "lowexcite": dict(WIDEBAND, seed=0x10E, kernels=MISMATCH, amplitude=64, excite=14592, delays=[64]),
 }
 
 TAP_TOLERANCE = 4   # fixed point against the floating-point adaptation of the same windows

@@ -8,7 +8,7 @@ module accumulator_mac (
   output reg  [63:0] result      // five cycles after issue
 );
 
-  localparam SCALE         = 21;
+  localparam SCALE         = 13;
   localparam EXP_SUM_LIMIT = 28;
 
   // PRE-ADD

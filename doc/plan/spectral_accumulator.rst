@@ -83,32 +83,32 @@ mantissas ``(Lre, Lim)``, ``(Rre, Rim)`` and exponents ``eL``, ``eR``:
    Pre = Lre*Rre + Lim*Rim
    Pim = Lim*Rre - Lre*Rim
    e   = eL + eR
-   A   = clamp(floor(P * 2^(e - 21) + 1/2), -2^31, 2^31 - 1)     if e <= 28
+   A   = clamp(floor(P * 2^(e - 13) + 1/2), -2^31, 2^31 - 1)     if e <= 28
    A   = 2^31 - 1, 0 or -2^31 for P > 0, P = 0, P < 0             if e > 28
    entry = clamp(old + A, -2^31, 2^31 - 1)
 
 This is done for each component separately.
 ``old`` is the stored entry, or zero on a pass started with ``acc_first``, so the first pair
 overwrites whatever the macros held and no clearing pass is needed.
-The common scale is therefore ``S = 21``, the same for every entry, bin and pair, and an entry
-equals the sum over the pairs of ``round(P * 2^(e - 21))``.
+The common scale is therefore ``S = 13``, the same for every entry, bin and pair, and an entry
+equals the sum over the pairs of ``round(P * 2^(e - 13))``.
 The solver normalises each bin by its largest entry, so only this common scale matters to it.
 
-The scale is set by the largest spectrum that the engine can write, not by the largest mantissa at
-the largest exponent:
+The scale is set by the largest spectrum that the engine can write from the samples it is given,
+because the rounding of each pair must stay well below the solver's diagonal load:
 
-- A 128-point transform of points whose components lie within 16 bits has a magnitude below
-  128 * 2^15.5 = 2^22.5, whatever the block exponent. So ``|Pre|`` and ``|Pim|`` stay below
-  2^45 in value.
-- One pair then adds at most 2^24 to a component, and 64 pairs at most 2^30, half the range.
-  ``S = 20`` would reach 2^31 and overflow.
-- The engine only shifts a stage when a mantissa exceeds 13,572, and after ``s`` stages the true
-  peak is below 2^(s + 15.5), so its exponent cannot exceed 9. Every exponent sum that the engine
-  can produce is at most 18, and the product is aligned by a right shift of at least 3 bits.
-- A scale chosen from full-scale mantissas at exponent 14 would be ``S = 35``. A full-scale tone
-  (about 2^19 transmit and 2^17 loopback per bin) would then add about 2 LSB per pair.
+- The transmit samples are 14-bit codes and the loopback samples 12-bit, both multiplied by the
+  window taper, whose sum over the 128 samples of a phase is about 64. So a transmit component is
+  at most 8192 * 64 = 2^19 and a loopback component at most 2^17.
+- One pair then adds at most 2 * 2^19 * 2^17 * 2^-13 = 2^24 to an ``S_xy`` component and 2^22 to an
+  ``S_yy`` component, and 64 pairs at most 2^30, half the range.
+- A first scale of ``S = 21``, sized for any 16-bit input to the transform, left the diagonal of
+  ``S_yy`` at 30 to 2,400 LSB after eight pairs of ordinary traffic. Its rounding was then as large
+  as the diagonal load and made single-carrier bins indefinite, and a matched DAC got taps of up to
+  11 LSB in the top-level testbench (``matched``). With ``S = 13`` the model chain agrees with the
+  floating-point reference on those windows.
 
-Exponent sums from 22 to 28 are shifted left exactly and saturate only when the result does not fit.
+Exponent sums from 14 to 28 are shifted left exactly and saturate only when the result does not fit.
 Sums above 28 and the saturating adds can only be reached by spectra that the engine cannot write.
 They are defined so that a corrupt input pins an entry at a limit rather than wrapping its sign.
 The rounding error is at most half an LSB per pair.
@@ -227,7 +227,7 @@ with gaps, comparing each against the model and checking the latency.
    * - mixed exponents 0 to 14 with values inside 2^22, first pass over written data, then added
      - 2
      - pass
-   * - full scale, mantissas at -32768 or 32767 and exponent 7, 64 pairs
+   * - full scale, mantissas at -32768 or 32767 and exponent 4 (transmit) and 2 (loopback), 64 pairs
      - 64
      - pass, largest entry 2^30, none saturated
    * - ``acc_busy`` from the cycle after ``acc_start`` to ``acc_done``, constant pass length

@@ -32,11 +32,13 @@ def bounded_word(rng):
     return word(rng.randint(-limit, limit), rng.randint(-limit, limit), exp)
 
 
-def full_scale_word(rng, bin_index):
+# The largest components the engine can write: tapered 14-bit codes reach 8192 * 64 = 2^19 in a
+# 128-point transform (exponent 4), tapered 12-bit loopback samples 2^17 (exponent 2).
+def full_scale_word(rng, bin_index, exp):
     if bin_index % 2 == 0:
-        return word(-32768, -32768, 7)
+        return word(-32768, -32768, exp)
     choices = [-32768, 32767]
-    return word(rng.choice(choices), rng.choice(choices), 7)
+    return word(rng.choice(choices), rng.choice(choices), exp)
 
 
 def pairs(rng):
@@ -47,8 +49,8 @@ def pairs(rng):
     yield ("bounded, first over data", 1, 1, [bounded_word(rng) for _ in range(256)], [bounded_word(rng) for _ in range(256)])
     yield ("bounded, added", 0, 1, [bounded_word(rng) for _ in range(256)], [bounded_word(rng) for _ in range(256)])
     for count in range(64):
-        tx = [full_scale_word(rng, address // 4) for address in range(256)]
-        loop = [full_scale_word(rng, address // 4) for address in range(256)]
+        tx = [full_scale_word(rng, address // 4, 4) for address in range(256)]
+        loop = [full_scale_word(rng, address // 4, 2) for address in range(256)]
         yield ("full scale %d" % (count + 1), 1 if count == 0 else 0, 1 if count == 63 else 0, tx, loop)
 
 
