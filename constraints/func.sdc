@@ -12,6 +12,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports test_mode] ;# functional mode, reset pipelines active
   set_case_analysis 0 [get_ports scan_en] ;# functional mode, scan inputs unused
+} else {
+  # Both pins only change at the 10 ns shift clock, so the flow bounds them by that period into
+  # every domain. For these two pins it also replaces the one-period crossing bounds.
+  set_max_delay 10000 -from [get_ports {scan_en test_mode}]
 }
 set test_budget 400
 

@@ -2,3 +2,7 @@ run,rtl,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,cell_area_um2,instances,cor
 r01,stand-ins for all units,floorplan,,,,,,12012.5,94760,294.84 x 196.56,r01_power_grid.rst
 r02,"filter, FFT, accumulator, APB, control; stand-ins for capture, solver, refit",place,1.8,0.0,-14.3,,,9804.8,80845,282.96 x 188.73,r02_floorplan_check.rst
 r03,as r02,place,0.8,0.0,-14.6,,,9804.8,80765,282.96 x 188.73,r03_keepout_rail.rst
+r04,"stand-ins for solver, refit",place,-66.7,-268.1,-15.0,,,10442.9,86019,286.20 x 190.89,r04_accumulator_read.rst
+r05,full RTL,place,7.8,0.0,-14.8,,,14064.5,115824,305.21 x 203.58,r06_full_rtl.rst
+r06,full RTL,place,-15.8,-594.7,-14.9,,,14048.5,115523,305.21 x 203.58,r06_full_rtl.rst
+r07,full RTL,place,-20.1,-20.1,-14.9,,,14056.1,115610,305.21 x 203.58,r07_milestone.rst

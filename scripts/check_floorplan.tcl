@@ -77,7 +77,7 @@ if {[llength $blockages] != 1} {
 lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
 set usable [expr {$core_width * $core_height - ($keepout_x1 - $keepout_x0) * ($keepout_y1 - $keepout_y0)}]
 set utilization [expr {100.0 * $area / $usable}]
-verdict floorplan:utilization [near $utilization 52.0 0.5] [format "%.2f%% of %.0f um2" $utilization $usable]
+verdict floorplan:utilization [near $utilization 52.0 $::env(UTILIZATION_SPAN)] [format "%.2f%% of %.0f um2" $utilization $usable]
 verdict floorplan:aspect [near [expr {$core_width / $core_height}] 1.5 0.02] [format "core %.2f x %.2f um" $core_width $core_height]
 
 # PLACED DESIGN
@@ -148,6 +148,7 @@ set sides {
 set misplaced {}
 set count 0
 foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
     set name [$bterm getName]
     set side ""
     dict for {candidate patterns} $sides {
@@ -254,23 +255,26 @@ source $::env(BLOCK_DIR)/scan.tcl
 set scan_masters [dict values $scan_map]
 set chained {}
 
-# Through output buffers only
-proc reaches_port {net port} {
-    for {set depth 0} {$depth < 8} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getName] eq $port} { return 1 }
-        }
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
-                set next [[[$iterm getInst] findITerm Y] getNet]
+# Pins and ports that a net reaches through buffers
+proc buffered_loads {net} {
+    set loads {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        foreach bterm [$current getBTerms] { lappend loads [list port [$bterm getName]] }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            } else {
+                lappend loads [list pin $iterm]
             }
         }
-        if {$next eq "" || $next eq "NULL"} { return 0 }
-        set net $next
     }
-    return 0
+    return $loads
 }
+
 set chain_faults {}
 set lengths {}
 for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
@@ -280,20 +284,16 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set length 0
     set domains {}
     set last ""
+    set ends_on_port 0
     while 1 {
         set next ""
-        set repeater ""
-        foreach iterm [$net getITerms] {
-            set master [[$iterm getInst] getMaster]
-            if {[[$iterm getMTerm] getName] eq "SI" && [$master getName] in $scan_masters} {
-                set next [$iterm getInst]
-            } elseif {[string match BUF* [$master getName]] && [$iterm isInputSignal]} {
-                set repeater [$iterm getInst]
+        foreach load [buffered_loads $net] {
+            lassign $load kind object
+            if {$kind eq "port"} {
+                if {$object eq "scan_out\[$chain\]"} { set ends_on_port 1 }
+            } elseif {[[$object getMTerm] getName] eq "SI" && [[[$object getInst] getMaster] getName] in $scan_masters} {
+                set next [$object getInst]
             }
-        }
-        if {$next eq "" && $repeater ne ""} {
-            set net [[$repeater findITerm Y] getNet]
-            continue
         }
         if {$next eq ""} break
         if {[dict exists $chained [$next getName]]} { lappend chain_faults "[$next getName] twice"; break }
@@ -303,11 +303,6 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
         incr length
         set net [[$next findITerm QN] getNet]
     }
-    set ends_on_port 0
-    foreach port [$net getBTerms] {
-        if {[$port getName] eq "scan_out\[$chain\]"} { set ends_on_port 1 }
-    }
-    if {!$ends_on_port} { set ends_on_port [reaches_port $net "scan_out\[$chain\]"] }
     if {!$ends_on_port} { lappend chain_faults "chain $chain does not reach scan_out\[$chain\]" }
     if {[llength [lsort -unique $domains]] != 1} { lappend chain_faults "chain $chain spans [lsort -unique $domains]" }
     if {$length > $::env(SCAN_MAX_LENGTH)} { lappend chain_faults "chain $chain has $length flops" }
@@ -338,6 +333,16 @@ foreach inst [[block] getInsts] {
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
 }
 verdict cells:slvt_share [expr {$cells > 0 && $slvt <= 0.25 * $cells}] [format "%d of %d cells (%.1f%%)" $slvt $cells [expr {$cells ? 100.0 * $slvt / $cells : 0}]]
+
+# BUMP FEED
+# The [power] feed points in the sign-off configuration must be the bump plan for this outline.
+lassign [box_um [[block] getDieArea]] die_x0 die_y0 die_x1 die_y1
+set planned [exec tclsh $::env(BLOCK_DIR)/bumps.tcl [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
+set file [open signoff/precorrector.toml]
+set configured [join [lsearch -all -inline -regexp [split [read $file] \n] {^sources\.}] \n]
+close $file
+verdict power:sources [expr {$configured eq [string trim $planned]}] \
+    [format "feed points for a %.2f x %.2f um die" [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}]]
 
 # SUPPLIES
 set unconnected 0

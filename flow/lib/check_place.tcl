@@ -7,6 +7,16 @@ set failures 0
 foreach sdc $::env(CHECK_SDC) {
     read_sdc $sdc
 }
+
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, which would leave every register
+# behind a clock gate unclocked in shift mode. For this check the scan enable is held at the flops
+# instead, so the gates pass the clock as they do in silicon. Sign-off times the gates unaided.
+if {$::env(CHECK_MODE) eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set scan_flops [get_cells -filter "ref_name =~ SDFH*"]
+    set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+}
+
 # Reset pins carry a set_max_delay bound and no input delay, so that category is left out.
 check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops \
     -generated_clocks > $::env(OUT_DIR)/check_setup.rpt
@@ -14,65 +24,12 @@ set file [open $::env(OUT_DIR)/check_setup.rpt]
 set lines [split [read $file] \n]
 close $file
 
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift mode the registers
-# behind clock gates, and the scan inputs that they feed, read as unconstrained. Sign-off times them,
-# so only those are let through.
-proc driver_inst {net} {
-    for {set depth 0} {$depth < 8} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return $driver }
-        set net [[$driver findITerm A] getNet]
-    }
-    return ""
-}
-
-proc gated_register {inst} {
-    if {$inst eq "" || [$inst findITerm CLK] eq "NULL"} { return 0 }
-    set driver [driver_inst [[$inst findITerm CLK] getNet]]
-    return [expr {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]}]
-}
-
-proc behind_clock_gate {name} {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-        return [gated_register [driver_inst [[[block] findBTerm $name] getNet]]]
-    }
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[gated_register $inst]} { return 1 }
-    set pin_name [lindex [split $name /] end]
-    if {$pin_name eq "SI"} { return [gated_register [driver_inst [[$inst findITerm SI] getNet]]] }
-    return 0
-}
-
-set problems {}
-set gated 0
-set listing ""
-foreach line $lines {
-    if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line]} {
-        set listing unconstrained
-        continue
-    }
-    if {[regexp {^Warning:} $line]} {
-        set listing other
-        lappend problems $line
-        continue
-    }
-    set name [string trim $line]
-    if {$name eq ""} continue
-    if {$listing eq "unconstrained" && $::env(CHECK_MODE) eq "shift" && [behind_clock_gate $name]} {
-        incr gated
-    } else {
-        lappend problems $line
-    }
-}
+set problems [lsearch -all -inline -regexp $lines {^Warning|^  }]
 if {[llength $problems]} {
     puts "FAIL constraints: check_setup reports\n[join [lrange $problems 0 20] \n]"
     incr failures
 } else {
-    puts "PASS constraints: check_setup is clean, $gated endpoints behind clock gates held open in shift"
+    puts "PASS constraints: check_setup is clean"
 }
 
 # PLACEMENT AND MACROS

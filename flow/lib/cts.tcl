@@ -17,9 +17,9 @@ estimate_parasitics -placement
 # TIMING REPAIR
 repair_timing -setup -repair_tns 100 -verbose
 # The kit's delay cells serve hold repair only.
-unset_dont_use [get_lib_cells */HB*]
+unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin 10 -verbose
-set_dont_use [get_lib_cells */HB*]
+set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose

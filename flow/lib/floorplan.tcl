@@ -20,11 +20,15 @@ foreach inst [[block] getInsts] {
 }
 puts [format "netlist area: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
+# OUTLINE AND KEEP-OUT
 source $block_dir/floorplan.tcl
 set_parasitics
+
+# SCAN FLOPS
 source $block_dir/scan.tcl
 scan_swap
 
+# MACROS, TAPS, GRID AND PINS
 source $block_dir/macros.tcl
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $::env(MACRO_ROW_HALO) -halo_width_y $::env(MACRO_ROW_HALO)
@@ -32,4 +36,3 @@ source $block_dir/pdn.tcl
 source $block_dir/pins.tcl
 
 save_stage floorplan
-write_verilog $::env(OUT_DIR)/floorplan.v

@@ -13,6 +13,7 @@ TECH          = $(FLOW_DIR)/tech/tech.tcl
 NETLIST       = $(FLOW_DIR)/synth/$(DESIGN).v
 FLOORPLAN_DB  = $(FLOW_DIR)/floorplan/floorplan.odb
 PLACE_DB      = $(FLOW_DIR)/place/place.odb
+CTS_DB        = $(FLOW_DIR)/cts/cts.odb
 
 OPENROAD      = openroad -exit -no_init -threads $(THREADS)
 export FLOW_HOME THREADS BLOCK_DIR SDC_FILES UNITS
@@ -51,7 +52,7 @@ $(NETLIST): $(STAMPS)/synth.hash
 FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) constraints/interfaces.sdc \
     flow/lib/open.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl \
     $(addprefix $(BLOCK_DIR)/,floorplan.tcl macros.tcl pdn.tcl pins.tcl scan.tcl)
-FLOORPLAN_VARS = CORE_UTILIZATION ASPECT_RATIO CORE_MARGIN KEEPOUT_WIDTH KEEPOUT_HEIGHT MACRO_ROW_HALO \
+FLOORPLAN_VARS = CORE_UTILIZATION ASPECT_RATIO CORE_WIDTH CORE_HEIGHT CORE_MARGIN KEEPOUT_WIDTH KEEPOUT_HEIGHT MACRO_ROW_HALO \
     ACC_CHANNEL NORTH_CHANNEL CAPTURE_CHANNEL MIN_ROW_GAP THREADS
 $(STAMPS)/floorplan.hash: $(FLOORPLAN_INPUTS) FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),$(foreach name,$(FLOORPLAN_VARS),$(name)=$($(name))))
@@ -62,8 +63,8 @@ $(FLOORPLAN_DB): $(STAMPS)/floorplan.hash
 	    || { tail -20 $(LOGS)/floorplan.log; exit 1; }
 
 # PLACEMENT
-PLACE_INPUTS = $(FLOORPLAN_DB) flow/lib/place.tcl flow/lib/report.tcl flow/lib/scan.tcl \
-    $(BLOCK_DIR)/pins.tcl $(BLOCK_DIR)/scan.tcl $(FLOW_DIR)/synth/synchronizers.txt
+PLACE_INPUTS = $(FLOORPLAN_DB) $(SDC_FILES) constraints/interfaces.sdc flow/lib/open.tcl flow/lib/place.tcl \
+    flow/lib/report.tcl flow/lib/scan.tcl $(BLOCK_DIR)/pins.tcl $(BLOCK_DIR)/scan.tcl $(FLOW_DIR)/synth/synchronizers.txt
 PLACE_VARS = PLACE_DENSITY SCAN_CHAINS SCAN_MAX_LENGTH THREADS
 $(STAMPS)/place.hash: $(PLACE_INPUTS) FORCE
 	$(call stamp,$(PLACE_INPUTS),$(foreach name,$(PLACE_VARS),$(name)=$($(name))))
@@ -73,6 +74,32 @@ $(PLACE_DB): $(STAMPS)/place.hash
 	OUT_DIR=$(@D) IN_ODB=$(FLOORPLAN_DB) SYNCHRONIZERS=$(FLOW_DIR)/synth/synchronizers.txt \
 	    $(OPENROAD) flow/lib/place.tcl > $(LOGS)/place.log 2>&1 || { tail -20 $(LOGS)/place.log; exit 1; }
 	@cat $(@D)/place_summary.rpt $(@D)/place_units.rpt
+
+# CLOCK TREE
+CTS_INPUTS = $(PLACE_DB) $(SDC_FILES) constraints/interfaces.sdc flow/lib/open.tcl flow/lib/cts.tcl \
+    flow/lib/report.tcl $(BLOCK_DIR)/clock.tcl
+$(STAMPS)/cts.hash: $(CTS_INPUTS) FORCE
+	$(call stamp,$(CTS_INPUTS),THREADS=$(THREADS))
+
+$(CTS_DB): $(STAMPS)/cts.hash
+	@mkdir -p $(@D) $(LOGS)
+	OUT_DIR=$(@D) IN_ODB=$(PLACE_DB) $(OPENROAD) flow/lib/cts.tcl > $(LOGS)/cts.log 2>&1 \
+	    || { tail -20 $(LOGS)/cts.log; exit 1; }
+	@cat $(@D)/cts_summary.rpt $(@D)/cts_units.rpt
+
+# PLACED DESIGN CHECK
+# Fails on an unconstrained endpoint, an SDC object that matches nothing, an illegal macro or an
+# unconnected supply, in each mode.
+check-place: $(PLACE_DB)
+	@for mode in $(CHECK_SDC); do \
+	    echo "check-place: $$mode"; \
+	    OUT_DIR=$(FLOW_DIR)/place IN_ODB=$(PLACE_DB) CHECK_SDC=$$mode CHECK_MODE=$$(basename $$mode .sdc) $(OPENROAD) flow/lib/check_place.tcl \
+	        > $(FLOW_DIR)/place/check_place.log 2>&1; status=$$?; \
+	    grep -E "^(PASS|FAIL)" $(FLOW_DIR)/place/check_place.log; \
+	    if grep -E "^\[WARNING STA|^Warning:" $(FLOW_DIR)/place/check_place.log | grep -v "STA-1212\|STA-1140"; then \
+	        echo "FAIL constraints: warnings while reading $$mode"; exit 1; fi; \
+	    test $$status -eq 0 || exit 1; \
+	done
 
 # FLOORPLAN AND SCAN CHECK
 CHECK_ENV = FLOORPLAN_DB=$(FLOORPLAN_DB) SYNCHRONIZERS=$(FLOW_DIR)/synth/synchronizers.txt
@@ -92,20 +119,6 @@ check-floorplan-fault: $(PLACE_DB)
 	grep -q "^FAIL keepout:rows" $(FLOW_DIR)/fault/check.log
 	@echo "check-floorplan-fault: the damaged copy failed as expected"
 
-# PLACED DESIGN CHECK
-# Fails on an unconstrained endpoint, an SDC object that matches nothing, an illegal macro or an
-# unconnected supply, in each mode.
-check-place: $(PLACE_DB)
-	@for mode in $(CHECK_SDC); do \
-	    echo "check-place: $$mode"; \
-	    OUT_DIR=$(FLOW_DIR)/place IN_ODB=$(PLACE_DB) CHECK_SDC=$$mode CHECK_MODE=$$(basename $$mode .sdc) $(OPENROAD) flow/lib/check_place.tcl \
-	        > $(FLOW_DIR)/place/check_place.log 2>&1; status=$$?; \
-	    grep -E "^(PASS|FAIL)" $(FLOW_DIR)/place/check_place.log; \
-	    if grep -E "^\[WARNING STA|^Warning:" $(FLOW_DIR)/place/check_place.log | grep -v "STA-1212\|STA-1140"; then \
-	        echo "FAIL constraints: warnings while reading $$mode"; exit 1; fi; \
-	    test $$status -eq 0 || exit 1; \
-	done
-
 # CELL COUNT BY UNIT
 # A report run that keeps the hierarchy, once for each TAPS value tried.
 UNITS_DIR = $(FLOW_DIR)/units_taps$(TAPS)
@@ -115,22 +128,9 @@ $(UNITS_DIR)/stat.txt: $(STAMPS)/synth.hash
 	    || { tail -20 $(LOGS)/units_taps$(TAPS).log; exit 1; }
 
 synth-units: $(UNITS_DIR)/stat.txt
-	@awk '/^=== /{module=$$2} /Chip area for module/{print module, $$NF} /cells$$/{print module, "cells", $$1}' $<
+	@python3 flow/lib/unit_cells.py $< $(DESIGN)
 
 # LAYOUT PICTURE
 picture: $(PLACE_DB)
 	IN_ODB=$(PLACE_DB) OUT_FILE=$(FLOW_DIR)/place/picture.txt $(OPENROAD) flow/lib/picture.tcl > $(LOGS)/picture.log 2>&1
 	python3 flow/lib/picture.py $(FLOW_DIR)/place/picture.txt runs/layout.png
-
-# CLOCK TREE
-CTS_DB     = $(FLOW_DIR)/cts/cts.odb
-CTS_INPUTS = $(PLACE_DB) $(SDC_FILES) constraints/interfaces.sdc flow/lib/cts.tcl flow/lib/report.tcl \
-    $(BLOCK_DIR)/clock.tcl
-$(STAMPS)/cts.hash: $(CTS_INPUTS) FORCE
-	$(call stamp,$(CTS_INPUTS),THREADS=$(THREADS))
-
-$(CTS_DB): $(STAMPS)/cts.hash
-	@mkdir -p $(@D) $(LOGS)
-	OUT_DIR=$(@D) IN_ODB=$(PLACE_DB) $(OPENROAD) flow/lib/cts.tcl > $(LOGS)/cts.log 2>&1 \
-	    || { tail -20 $(LOGS)/cts.log; exit 1; }
-	@cat $(@D)/cts_summary.rpt $(@D)/cts_units.rpt

@@ -24,9 +24,10 @@ repair_timing -setup -repair_tns 100 -verbose
 detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
-estimate_parasitics -placement
-
 global_connect
+
+# REPORTS
+estimate_parasitics -placement
 report_stage place $::env(UNITS)
 check_setup -verbose > $::env(OUT_DIR)/place_check_setup.rpt
 save_stage place

@@ -22,6 +22,9 @@ proc report_unit_paths {file units} {
         set paths [find_timing_paths -to $pins -path_delay max -group_path_count 1]
         if {![llength $paths]} continue
         set path [lindex $paths 0]
+        foreach candidate $paths {
+            if {[get_property $candidate slack] < [get_property $path slack]} { set path $candidate }
+        }
         puts $out [format "%-16s %10.1f  %-64s %s" $unit [get_property $path slack] \
             [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
     }

@@ -7,8 +7,13 @@ export CLOCK_PERIOD_PS  = 1000
 export TOP_PARAMS       = TAPS $(TAPS) SCAN_CHAINS $(SCAN_CHAINS)
 
 # FLOORPLAN
+# The outline was sized from the first synthesis of the full RTL (run r05) and is now fixed, so that
+# the bump plan holds. Set both sizes empty to size the core from the netlist again.
 export CORE_UTILIZATION = 52
 export ASPECT_RATIO     = 1.5
+export CORE_WIDTH      ?= 305.208
+export CORE_HEIGHT     ?= 203.58
+export UTILIZATION_SPAN = 2
 export CORE_MARGIN      = 2.16
 export KEEPOUT_WIDTH    = 0.2
 export KEEPOUT_HEIGHT   = 0.3333333

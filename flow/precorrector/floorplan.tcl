@@ -8,9 +8,16 @@ set site_width [um [$row_site getWidth]]
 set row_height [um [$row_site getHeight]]
 set keepout_share [expr {$::env(KEEPOUT_WIDTH) * $::env(KEEPOUT_HEIGHT)}]
 set usable_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_height [expr {sqrt($usable_area / (1.0 - $keepout_share) / $::env(ASPECT_RATIO))}]
-set core_height [snap $core_height $row_height]
-set core_width [snap [expr {$core_height * $::env(ASPECT_RATIO)}] [expr {4 * $site_width}]]
+if {$::env(CORE_WIDTH) ne "" && $::env(CORE_HEIGHT) ne ""} {
+    set core_width $::env(CORE_WIDTH)
+    set core_height $::env(CORE_HEIGHT)
+} else {
+    set core_height [expr {sqrt($usable_area / (1.0 - $keepout_share) / $::env(ASPECT_RATIO))}]
+    set core_height [snap $core_height $row_height]
+    set core_width [snap [expr {$core_height * $::env(ASPECT_RATIO)}] [expr {4 * $site_width}]]
+}
+set usable_core [expr {$core_width * $core_height * (1.0 - $keepout_share)}]
+puts [format "utilization %.2f%% of the core less the keep-out" [expr {100.0 * ($cell_area + $macro_area) / $usable_core}]]
 set margin [snap $::env(CORE_MARGIN) $row_height]
 set core_x0 $margin
 set core_y0 $margin

@@ -38,7 +38,7 @@ foreach {column x orient} [list 0 $a1_x MY 1 $b1_x R0 2 $a2_x MY] {
 # observation-domain write logic and the core-domain read registers in their channel.
 set rf_width [macro_width [lindex $capture 0]]
 set rf_height [macro_height [lindex $capture 0]]
-set capture_east_x [snap [expr {$core_x1 - $rf_width}] $grid]
+set capture_east_x [expr {$core_x1 - $rf_width}]
 set capture_west_x [snap [expr {$capture_east_x - $::env(CAPTURE_CHANNEL) - $rf_width}] $grid]
 set capture_span [expr {$core_y1 - $keepout_y1}]
 set capture_gap [snap [expr {($capture_span - 2 * $rf_height) / 3.0}] $row_height]
@@ -50,8 +50,8 @@ foreach bank {0 1} {
 
 # NORTH ROW
 # Flush with the north edge and ending one channel short of the capture column: the spectra pair, the
-# FFT working pair with the twiddles under the east one, and the solution facing the seventh
-# accumulator. The row starts over the filter only if the outline is too narrow for it.
+# FFT working pair with the twiddles under the east one and flush with its back, and the solution
+# facing the seventh accumulator. The row starts over the filter only if the outline is too narrow.
 set north_pairs [list [lindex $spectra 0] [lindex $spectra 1] \
                       [lindex $fft_work 0] [lindex $fft_work 1] \
                       $solution [lindex $accumulators 6]]
@@ -67,7 +67,8 @@ foreach {west east} $north_pairs {
     set x [expr {$x + [macro_width $west] + [snap_up $::env(NORTH_CHANNEL) $grid]}]
     place_macro_at $east $x [expr {$core_y1 - [macro_height $east]}] R0
     if {$east eq [lindex $fft_work 1]} {
-        place_macro_at $twiddle $x [expr {$core_y1 - [macro_height $east] - [macro_height $twiddle]}] R0
+        set twiddle_x [expr {$x + [macro_width $east] - [macro_width $twiddle]}]
+        place_macro_at $twiddle $twiddle_x [expr {$core_y1 - [macro_height $east] - [macro_height $twiddle]}] R0
     }
     set x [expr {$x + [macro_width $east]}]
 }
