@@ -1,0 +1,93 @@
+Sizes
+~~~~~
+
+The first synthesis of the full RTL (run r05) gave about 109,700 cells and 14,056 um2 of standard
+cells at ``TAPS = 3``, with 16,036 flops, against the architects' estimate of about 45,500 cells and
+8,000 um2.
+We correct the estimate to these figures.
+The sizing parameter cannot bring the design near 50,000 instances: flat synthesis gave 105,154,
+108,046 and 113,366 cells at ``TAPS`` of 2, 3 and 4, a step of about 3%.
+We keep ``TAPS = 3``, the planned value, because ``TAPS = 2`` has no tap on the previous sample, so
+it cannot cancel a skew symmetrically, and the area it saves is small.
+Most of the excess lies in the solver (its 64-entry register file and complex multiply-accumulate),
+the accumulator's slices and wrappers, and the registers that every macro input and output carries.
+
+The 18 macros take 16,150 um2.
+At 52% starting utilization, counted as standard cells and macros over the core less the keep-out,
+the core is (14,056 + 16,150) / 0.52 / (1 - 1/15) = 62,200 um2 less rounding, which at 1.5:1 gives
+305.2 x 203.6 um.
+Sign-off's ``utilisation_pct`` counts the whole core including the keep-out and reads about 3.5
+points lower.
+The outline is fixed in ``flow/precorrector/config.mk`` from this synthesis, so that the bump plan
+holds from run to run.
+
+Floorplan
+~~~~~~~~~
+
+.. code-block:: text
+
+    north: tx pins, clk, rst_n
+    +--------+-------------------------------------------------+
+    | filter | spectra, solution, FFT working, twiddle, acc 7   |
+    |  and   |  (north row, facing pairs)               capture |
+    |  APB   | FFT engine, correlator, solver, accumulator MAC   | pairs  east: obs pins
+    |        |-----------------------------------+-------------+
+    | west:  | HIST | A1 |ch1| B1 |  | A2 |ch2|  | PLL keep-out |
+    | APB,   |      |    |   |    |  |    |   |  | no rows,     |
+    | test   |      |    |   |    |  |    |   |  | no M1 to M7  |
+    +--------+-----------------------------------+-------------+
+    south: dac pins under the filter, west of the keep-out
+
+- The keep-out is the south-east corner, one fifth of the width by one third of the height
+  (61.1 x 67.9 um). The rows are cut around it, so it has no rails, taps or fill, and it carries a
+  placement blockage and a routing blockage on M1 to M7. M8 and M9 straps pass over it.
+- Every macro has its pins on its west edge in R0, so only R0 and MY are used, and each faces the
+  logic that reads it. The macros obstruct M1 to M4, so M5 to M7 pass over them.
+- The history stands flush with the south edge, pins west towards the filter's output stage.
+  Six accumulators stand in three columns flush with the south edge: A1 (MY) and B1 (R0) face a
+  20 um channel, and A2 (MY) faces a second channel that ends at the keep-out. Each slice's working
+  register sits in the channel at its macro's pin edge.
+- The seventh accumulator, the two spectra memories, the solution memory, the two FFT working
+  memories and the twiddle memory stand in a row flush with the north edge, in facing pairs with
+  16 um channels.
+- The four capture register files stand as two facing pairs on the east edge above the keep-out,
+  one pair per bank, with the observation-domain write logic and the core-domain read registers in
+  their channel.
+- Macros stand flush with a core edge or leave at least 14 um of rows, because shorter rows get no
+  tap cells. The floorplan check holds every gap.
+- Pins: transmit, ``clk`` and ``rst_n`` on the north edge over the filter, DAC codes on the south edge
+  under the filter and west of the keep-out, loopback on the east edge above the keep-out, APB,
+  ``irq`` and test on the west edge.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 carry the rails, thin M5 straps (0.12 um every 10 um) lift them to M8, and M8 and M9 carry
+the straps, with VDD straps on M9 at multiples of 10 um and VSS straps 5 um further.
+The SRAMs' M4 pins join M5 and M8 in a macro grid.
+Static IR drop is judged with the SoC's bumps as feed points: each rail's bumps lie on a 50 um grid,
+the two rails offset by half a pitch, and each bump is a 16 um pad fed along the M9 straps under it.
+With the SRAMs at 3 mW each the block draws roughly 100 mW, and the limit is 2.5% per rail.
+The drop has not been measured yet, because there is no routed database.
+
+Clocking
+~~~~~~~~
+
+- Three clock trees, one per clock port. The SRAMs are clocked from the register tree, not from a
+  separate macro tree, so that their arrival matches their input registers and the hold buffers at
+  the 2,958 macro inputs stay few.
+- Clock gates are ``ICGx1`` cells with the test enable on ``scan_en``.
+- Crossings between the three clocks are bounded by ``set_max_delay -ignore_clock_latency`` of one
+  destination period with a false path for hold.
+- Scan uses 30 chains stitched by location after placement: 28 in the ``clk`` domain, one for
+  ``obs_clk`` and one for ``pclk``, each at most 600 flops, with the reset synchronizers' flops off
+  the chains.
+
+Margins
+~~~~~~~
+
+Placement is judged at SS (0.63 V, 100 C) with ideal clocks, 5% derates early and late, 30 ps of
+setup uncertainty and the macros' 10% derate.
+The trial target for placed timing is a WNS no worse than -50 ps, which run r07 meets at -20.1 ps.
+The setup margins of placement, clock tree and global route, each covering the 95th-percentile
+endpoint slack loss to the next stage, are measured in the next milestone's full runs.
