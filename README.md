@@ -33,6 +33,7 @@ Figures on SRAM timing rest on the macros' typical-only views and are estimates.
 | SLVT share | 25% of cells | 4 cells at placement | r07, `make check-floorplan` |
 | Keep-out 1/5 x 1/3, south-east, no rows and no M1-M7 | | no rows, instances or M1-M7 shapes | r07, `make check-floorplan` |
 | Scan chains, one domain each, at most 600 flops | | 16,030 flops in 30 chains, longest 566 | r07 |
+| Bench runs (ten, under 40 s together) | all pass | all pass; fixed-point taps within 2 LSB of the floating-point reference | bench |
 | Setup and hold at SS and FF with extracted parasitics, IR drop 2.5%, DRC, LVS | | not run (no clock tree or routing yet) | |
 
 The bench figures come from `signoff run signoff/precorrector.toml --only lock,design,bench` at the
@@ -53,13 +54,16 @@ Closed in this trial:
 
 Open:
 
-- Three bench runs are listed misses in `tb/pending`: on a matched DAC, on a repeated adaptation and
-  on a single carrier, the fixed-point solver lies up to 11 LSB from the floating-point reference or
-  saturates (design review R6-2).
 - Seven closed-loop reference tests are strict expected failures: window-edge bias with a
   fractional loop delay, traffic that stops short of Nyquist, the observation clock offset
   (R5-1, R5-2, R3-2).
-- Mutants and coverage are not yet run, because the bench does not pass whole.
+- Mutants do not run yet. Every bench run passes on the RTL, but the sign-off command's mutant check
+  first simulates the RTL as Yosys reads it (read_slang, written back), and there the five
+  adaptation runs fail. The difference was traced to `solver_loader`: its Yosys netlist passes the
+  solver's unit testbench in Icarus and fails it in Verilator, while the RTL passes in both. The
+  construct is not found yet. Coverage is not run.
+- The mean-over-bins refit corrects narrowband traffic only partly (R4-2), and a periodic test tone
+  can align a capture pair a tone period off (R6-1).
 - The clock tree, routing, GDS, the whole sign-off run, the RC fit and stage margins, hold buffers
   per macro group and IR drop are the next milestone.
 - The design is about twice the planned 50,000 instances; TAPS moves it by only 3% per tap (run r05),
