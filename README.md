@@ -27,7 +27,7 @@ Figures on SRAM timing rest on the macros' typical-only views and are estimates.
 | Capture pair, transformed and accumulated | 10,000 cycles | 8,928 cycles | bench `test=workload`, see below |
 | Solve and refit of 64 bins | 20,000 cycles | 17,992 cycles (includes the wait for the block boundary) | bench `test=workload` |
 | Transmit-to-DAC latency, fixed | 8 cycles | 7 at every word | bench `test=workload`, `test=filter` |
-| Core clock, placed, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, ideal clocks | WNS >= -50 ps (trial) | -20.1 ps on one endpoint, TNS -20.1 ps | r07 |
+| Core clock, placed, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, ideal clocks | WNS >= -50 ps (trial) | +7.4 ps from a clean checkout (r08, commit 70fb53d); -20.1 ps in r07 | r08, r07 |
 | Instances | about 50,000 | 109,646 cells synthesized (14,056 um2), 115,610 placed | r05, r07 |
 | Starting utilization, cells and macros over the core less the keep-out | 52% | 52.08%, core 305.21 x 203.58 um (1.5:1) | r07, `make check-floorplan` |
 | SLVT share | 25% of cells | 4 cells at placement | r07, `make check-floorplan` |
