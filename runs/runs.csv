@@ -5,5 +5,5 @@ r03,as r02,place,0.8,0.0,-14.6,,,9804.8,80765,282.96 x 188.73,r03_keepout_rail.r
 r04,"stand-ins for solver, refit",place,-66.7,-268.1,-15.0,,,10442.9,86019,286.20 x 190.89,r04_accumulator_read.rst
 r05,full RTL,place,7.8,0.0,-14.8,,,14064.5,115824,305.21 x 203.58,r06_full_rtl.rst
 r06,full RTL,place,-15.8,-594.7,-14.9,,,14048.5,115523,305.21 x 203.58,r06_full_rtl.rst
-r07,full RTL,place,-20.1,-20.1,-14.9,,,14056.1,115610,305.21 x 203.58,r07_milestone.rst
+r07,full RTL,place,-20.1,-20.1,-14.9,,,14056.1,115610,305.21 x 203.58,r07_trial.rst
 r08,full RTL (clean checkout),place,7.4,0.0,-14.9,,,14056.1,115544,305.21 x 203.58,r08_ci.rst

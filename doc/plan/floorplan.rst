@@ -90,4 +90,4 @@ Placement is judged at SS (0.63 V, 100 C) with ideal clocks, 5% derates early an
 setup uncertainty and the macros' 10% derate.
 The trial target for placed timing is a WNS no worse than -50 ps, which run r07 meets at -20.1 ps.
 The setup margins of placement, clock tree and global route, each covering the 95th-percentile
-endpoint slack loss to the next stage, are measured in the next milestone's full runs.
+endpoint slack loss to the next stage, are measured in the first full runs.

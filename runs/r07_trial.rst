@@ -18,7 +18,7 @@ missed on one endpoint only:
          1   15.0  151.0  148.2  857.2 v _133591_/Y (OR5x1_ASAP7_75t_L)
                               -20.1   slack (VIOLATED)
 
-It is the accumulator read select of r04, now 20.1 ps short, and it stays within the milestone's
+It is the accumulator read select of r04, now 20.1 ps short, and it stays within the trial's
 limit of -50 ps.
 Registering the select next to the output multiplexer, or splitting the seven-way OR over two
 stages, would clear it.

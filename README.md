@@ -8,7 +8,7 @@ In the background it captures what was sent and what the observation ADC saw, tr
 phase with a 128-point block-floating-point FFT, accumulates 4x4 cross-spectra per bin, solves each
 bin for the inverse of the DAC's polyphase response with the common response divided out, refits the
 taps and swaps them in at a 64-word block boundary.
-It is hardened flat, with 18 SRAM macros, and is the lead block of our ASAP7 flow library.
+It is hardened flat, with 18 SRAM macros, and is the first block built with our ASAP7 flow library.
 
 ![Placed design](runs/layout.png)
 
@@ -65,7 +65,7 @@ Open:
 - The mean-over-bins refit corrects narrowband traffic only partly (R4-2), and a periodic test tone
   can align a capture pair a tone period off (R6-1).
 - The clock tree, routing, GDS, the whole sign-off run, the RC fit and stage margins, hold buffers
-  per macro group and IR drop are the next milestone.
+  per macro group and IR drop come with the first full run.
 - The design is about twice the planned 50,000 instances; TAPS moves it by only 3% per tap (run r05),
   so TAPS stays at the planned 3 and the estimate in the specification is corrected.
 
