@@ -7,3 +7,5 @@ r05,full RTL,place,7.8,0.0,-14.8,,,14064.5,115824,305.21 x 203.58,r06_full_rtl.r
 r06,full RTL,place,-15.8,-594.7,-14.9,,,14048.5,115523,305.21 x 203.58,r06_full_rtl.rst
 r07,full RTL,place,-20.1,-20.1,-14.9,,,14056.1,115610,305.21 x 203.58,r07_trial.rst
 r08,full RTL (clean checkout),place,7.4,0.0,-14.9,,,14056.1,115544,305.21 x 203.58,r08_ci.rst
+r09,full RTL (clean checkout),cts,-0.0,-0.0,4.6,,,14056.1,127011,305.21 x 203.58,r09_clock_tree.rst
+r10,full RTL (clean checkout),cts,-0.9,-0.9,-9.5,,,14056.1,127103,305.21 x 203.58,r10_macro_clocks.rst

@@ -73,9 +73,10 @@ The drop has not been measured yet, because there is no routed database.
 Clocking
 ~~~~~~~~
 
-- Three clock trees, one per clock port. The SRAMs are clocked from the register tree, not from a
-  separate macro tree, so that their arrival matches their input registers and the hold buffers at
-  the 2,958 macro inputs stay few.
+- Three clock trees, one per clock port, with the SRAMs on the tree builder's own macro branch.
+  Hanging the SRAMs on the register tree instead (run r10) needed 2,210 hold buffers and still
+  missed hold by 9.5 ps, where the macro branch took 313 buffers and met hold by 4.6 ps (run r09,
+  placement parasitics only).
 - Clock gates are ``ICGx1`` cells with the test enable on ``scan_en``.
 - Crossings between the three clocks are bounded by ``set_max_delay -ignore_clock_latency`` of one
   destination period with a false path for hold.
