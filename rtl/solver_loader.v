@@ -323,13 +323,21 @@ module solver_loader (
     end
   end
 
+  // Each bank's tags are written through a constant slice. Yosys writes a variable-offset
+  // part-select store back out as a select at a negative base, which Verilator reads wrongly.
   reg load_bank;
 
   always @(posedge clk) begin
     if (x_take) begin
-      load_bank                        <= request_bin[0];
-      tag_order[8*request_bin[0] +: 8] <= order;
-      tag_flagged[request_bin[0]]      <= flagged;
+      load_bank <= request_bin[0];
+    end
+    if (x_take & ~request_bin[0]) begin
+      tag_order[7:0] <= order;
+      tag_flagged[0] <= flagged;
+    end
+    if (x_take & request_bin[0]) begin
+      tag_order[15:8] <= order;
+      tag_flagged[1]  <= flagged;
     end
   end
 
