@@ -8,7 +8,7 @@ CHECK_SDC  = constraints/func.sdc constraints/shift.sdc
 UNITS      = u_filter u_capture u_fft u_accumulator u_solver u_refit u_control u_apb \
              u_core_reset u_obs_reset u_apb_reset
 
-.PHONY: all synth floorplan place cts check-place check-floorplan check-floorplan-fault synth-units picture clean-flow
+.PHONY: all synth floorplan place cts groute route final gds views check-place check-floorplan check-floorplan-fault synth-units picture clean-flow
 all: place
 
 # PHYSICAL FLOW
@@ -18,9 +18,14 @@ synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
 cts: $(CTS_DB)
+groute: $(GROUTE_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_DB)
+gds: $(FINAL_GDS)
+views: $(VIEW_FILES)
 
 clean-flow:
-	rm -rf build/flow/tech build/flow/synth build/flow/floorplan build/flow/place build/flow/stamps build/flow/logs
+	rm -rf build/flow/tech build/flow/synth build/flow/floorplan build/flow/place build/flow/cts build/flow/route build/flow/final build/flow/stamps build/flow/logs
 
 # CHECKS
 .PHONY: early ci
@@ -28,6 +33,23 @@ early: $(PLACE_DB)
 	signoff run signoff/precorrector.toml --early $(PLACE_DB)
 
 ci: check-place early check-floorplan check-floorplan-fault
+
+# SIGN-OFF
+# Builds every result from the sources, runs the sign-off command whole and the project's own checks,
+# and fails where any of them fails. Only SIGNOFF PASS passes, so an open item on the pending list
+# fails too. The sign-off verdict is in build/signoff/precorrector/.
+.PHONY: signoff
+SIGNOFF_CHECKS = own-checks check-rc check-margins
+signoff: $(FINAL_GDS) views
+	@status=0; \
+	mkdir -p build/signoff; \
+	signoff run signoff/precorrector.toml -j $(THREADS) --out build/signoff/precorrector \
+	    | tee build/signoff/precorrector.log || status=1; \
+	tail -1 build/signoff/precorrector.log | grep -q "^SIGNOFF PASS" || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # MODEL AND BENCH VECTORS
 include tests/model_vectors.mk

@@ -8,15 +8,15 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # TEST PINS
 # The flow reads this mode with FLOW_SCAN_FREE set and leaves both pins free, so that the shift paths
-# get hold repair together with the functional ones.
+# get hold repair together with the functional ones. They are then timed as ordinary core inputs.
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports test_mode] ;# functional mode, reset pipelines active
   set_case_analysis 0 [get_ports scan_en] ;# functional mode, scan inputs unused
-} else {
-  # Both pins only change at the 10 ns shift clock, so the flow bounds them by that period into
-  # every domain. For these two pins it also replaces the one-period crossing bounds.
-  set_max_delay 10000 -from [get_ports {scan_en test_mode}]
 }
 set test_budget 400
+# Both test pins are static in functional operation. The flow times them at the core clock only to
+# repair hold on the shift paths, and a budget of 100 ps leaves room for the tree that buffers scan_en
+# to every scan flop.
+set enable_budget 100
 
 source constraints/interfaces.sdc

@@ -28,7 +28,7 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # TEST
 # The last two chains belong to obs_clk and pclk, every other chain to clk.
 set chains [llength [get_ports scan_in*]]
-set_input_delay {*}$core -max $test_budget [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max $enable_budget [get_ports {scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode}]
 for {set chain 0} {$chain < $chains} {incr chain} {
   if {$chain == $chains - 2} {

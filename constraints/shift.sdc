@@ -9,5 +9,6 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports test_mode] ;# shift mode holds the reset pipelines inactive
 set_case_analysis 1 [get_ports scan_en] ;# shift mode selects the scan inputs of every flop
 set test_budget 4000
+set enable_budget 4000
 
 source constraints/interfaces.sdc

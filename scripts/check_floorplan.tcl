@@ -1,6 +1,3 @@
-# Usage: openroad -exit -no_init scripts/check_floorplan.tcl, with FLOORPLAN_DB, PLACE_DB, SYNCHRONIZERS
-# and the settings of flow/precorrector/config.mk in the environment.
-
 source flow/lib/open.tcl
 source flow/lib/scan.tcl
 

@@ -1,5 +1,3 @@
-# Usage: tclsh scripts/tech_setup.tcl PLATFORM_DIR OUT_DIR
-
 lassign $argv platform out
 file mkdir $out/lib
 

@@ -20,6 +20,58 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync_first", "u_core_reset.u_sync_second"]
+modes = ["func"]
+reason = "asynchronous reset pin into the core clock's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["obs_rst_n"]
+to = ["u_obs_reset.u_sync_first", "u_obs_reset.u_sync_second"]
+modes = ["func"]
+reason = "asynchronous reset pin into the observation clock's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.u_sync_first", "u_apb_reset.u_sync_second"]
+modes = ["func"]
+reason = "asynchronous reset pin into the APB clock's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req_toggle", "u_apb.ack_toggle", "u_apb.done_toggle", "u_apb.fail_toggle", "u_capture.req", "u_capture.obs_done"]
+reason = "request and acknowledge toggles of the register bridge and the capture handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.pipe[1]", "u_apb_reset.pipe[1]", "u_capture.obs_reset_flag"]
+reason = "reset state of one clock domain, read in another so that no transfer starts into logic in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_addr", "reg_strb", "reg_wdata", "reg_write", "u_control.start_bit", "u_control.swap_bit"]
+reason = "register access held on the APB side from the request toggle until its acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_rdata", "reg_err", "u_apb.abort"]
+reason = "read data and status held on the core side from the acknowledge toggle until the next request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture.cap_bank"]
+reason = "capture bank held from the capture request until its done"
+
+[[crossing]]
+scheme = "other"
+from = ["u_capture.obs_complete"]
+reason = "capture status, stable from before the done flag rises until it falls, and read on the core side only once the synchronized done flag is high"
+
 # Ports that the specification gives no budget: clocks, resets and test pins in func, every port in shift.
 [[timing.port]]
 name = "*clk"
@@ -39,13 +91,13 @@ driver = "BUFx4_ASAP7_75t_L"
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
 name = "test_mode"
 modes = ["func"]
-input_ns = [0.0, 0.4]
+input_ns = [0.0, 0.1]
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]

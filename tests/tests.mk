@@ -1,6 +1,6 @@
 # PROJECT TESTS
-# make test runs every check that CI runs: the sign-off bench, the model's closed-loop tests, the unit
-# benches, and the flow through placement with its checks.
+# make test runs every check that CI runs: the sign-off bench with coverage and mutants, the model's
+# closed-loop tests, the unit benches, and the flow through placement with its checks.
 UNIT_BENCHES := correction_filter capture_align fft_engine spectral_accumulator bin_solver apb_control
 
 .PHONY: test bench-signoff model-tests unit-tests $(addprefix unit-,$(UNIT_BENCHES))
@@ -8,7 +8,7 @@ UNIT_BENCHES := correction_filter capture_align fft_engine spectral_accumulator 
 test: bench-signoff model-tests unit-tests ci
 
 bench-signoff:
-	signoff run signoff/precorrector.toml --only lock,design,bench --out build/signoff/bench
+	signoff run signoff/precorrector.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
 
 model-tests:
 	python3 -m pytest -q tests/model

@@ -27,5 +27,6 @@ global_connect
 estimate_parasitics -placement
 
 report_stage cts $::env(UNITS)
+report_macro_hold_buffers $::env(OUT_DIR)/cts_macro_hold.rpt
 report_clock_skew > $::env(OUT_DIR)/cts_skew.rpt
 save_stage cts

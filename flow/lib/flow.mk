@@ -14,7 +14,12 @@ NETLIST       = $(FLOW_DIR)/synth/$(DESIGN).v
 FLOORPLAN_DB  = $(FLOW_DIR)/floorplan/floorplan.odb
 PLACE_DB      = $(FLOW_DIR)/place/place.odb
 CTS_DB        = $(FLOW_DIR)/cts/cts.odb
+GROUTE_DB     = $(FLOW_DIR)/route/groute.odb
+ROUTE_DB      = $(FLOW_DIR)/route/route.odb
+FINAL_DB      = $(FLOW_DIR)/final/final.odb
+FINAL_GDS     = $(FLOW_DIR)/final/final.gds
 
+PYTHON_EXE   ?= python3
 OPENROAD      = openroad -exit -no_init -threads $(THREADS)
 export FLOW_HOME THREADS BLOCK_DIR SDC_FILES UNITS
 export TECH_TCL = $(TECH)
@@ -86,6 +91,76 @@ $(CTS_DB): $(STAMPS)/cts.hash
 	OUT_DIR=$(@D) IN_ODB=$(PLACE_DB) $(OPENROAD) flow/lib/cts.tcl > $(LOGS)/cts.log 2>&1 \
 	    || { tail -20 $(LOGS)/cts.log; exit 1; }
 	@cat $(@D)/cts_summary.rpt $(@D)/cts_units.rpt
+
+# GLOBAL ROUTE
+GROUTE_INPUTS = $(CTS_DB) $(SDC_FILES) constraints/interfaces.sdc flow/lib/open.tcl flow/lib/groute.tcl \
+    flow/lib/report.tcl $(BLOCK_DIR)/route.tcl
+$(STAMPS)/groute.hash: $(GROUTE_INPUTS) FORCE
+	$(call stamp,$(GROUTE_INPUTS),THREADS=$(THREADS))
+
+$(GROUTE_DB): $(STAMPS)/groute.hash
+	@mkdir -p $(@D) $(LOGS)
+	OUT_DIR=$(@D) IN_ODB=$(CTS_DB) $(OPENROAD) flow/lib/groute.tcl > $(LOGS)/groute.log 2>&1 \
+	    || { tail -20 $(LOGS)/groute.log; exit 1; }
+	@cat $(@D)/groute_summary.rpt $(@D)/groute_units.rpt
+
+# DETAILED ROUTE
+ROUTE_INPUTS = $(GROUTE_DB) flow/lib/open.tcl flow/lib/droute.tcl $(BLOCK_DIR)/route.tcl
+$(STAMPS)/route.hash: $(ROUTE_INPUTS) FORCE
+	$(call stamp,$(ROUTE_INPUTS),THREADS=$(THREADS))
+
+$(ROUTE_DB): $(STAMPS)/route.hash
+	@mkdir -p $(@D) $(LOGS)
+	OUT_DIR=$(@D) IN_ODB=$(GROUTE_DB) $(OPENROAD) flow/lib/droute.tcl > $(LOGS)/route.log 2>&1 \
+	    || { tail -20 $(LOGS)/route.log; exit 1; }
+	@grep -E "Total wire length|Total number of vias|violation" $(LOGS)/route.log | tail -5
+
+# FINAL DATABASE, NETLIST AND GDS
+FINAL_INPUTS = $(ROUTE_DB) $(SDC_FILES) constraints/interfaces.sdc flow/lib/open.tcl flow/lib/final.tcl flow/lib/report.tcl
+$(STAMPS)/final.hash: $(FINAL_INPUTS) FORCE
+	$(call stamp,$(FINAL_INPUTS),THREADS=$(THREADS))
+
+$(FINAL_DB): $(STAMPS)/final.hash
+	@mkdir -p $(@D) $(LOGS)
+	OUT_DIR=$(@D) IN_ODB=$(ROUTE_DB) $(OPENROAD) flow/lib/final.tcl > $(LOGS)/final.log 2>&1 \
+	    || { tail -20 $(LOGS)/final.log; exit 1; }
+	@cat $(@D)/final_summary.rpt $(@D)/final_units.rpt
+
+# The macros have no layout in the kit, so their cells stay empty in the GDS.
+$(FINAL_GDS): $(FINAL_DB)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $(@D)/$(DESIGN).lyt --reference-dir $(@D) \
+	    --lef-files $$(echo 'source $(TECH); puts [concat $$tech_lef $$cell_lefs $$macro_lefs]' | tclsh)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(@D)/final.def \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd layer_map="" -rd tech_file=$(@D)/$(DESIGN).lyt \
+	    -rd out_file=$@ -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@! grep ERROR $(LOGS)/gds.log
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty and SPEF per corner, netlist and SDC. Each timing view is written in a session
+# of its own with one corner loaded.
+VIEWS_DIR  = build/views
+VIEW_FILES = $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).sdc \
+    $(foreach corner,ss ff,$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DB) $(FLOW_DIR)/final/$(DESIGN)_%.spef flow/lib/views.tcl
+	@mkdir -p $(@D) $(LOGS)
+	OUT_DIR=$(@D) IN_ODB=$(FINAL_DB) FLOW_CORNER=$* SPEF=$(FLOW_DIR)/final/$(DESIGN)_$*.spef \
+	    $(OPENROAD) flow/lib/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).sdc: $(VIEWS_DIR)/$(DESIGN)_ss.lib
+
+$(VIEWS_DIR)/$(DESIGN)_%.spef: $(FLOW_DIR)/final/$(DESIGN)_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).v: $(FINAL_DB)
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/final/final.v $@
 
 # PLACED DESIGN CHECK
 # Fails on an unconstrained endpoint, an SDC object that matches nothing, an illegal macro or an

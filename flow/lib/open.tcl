@@ -9,12 +9,16 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-define_corners ss ff
-foreach lib [concat $libs_ss $macro_libs] {
-    read_liberty -corner ss $lib
+# A view is written with one corner loaded, since a second one leaks its delays into the first.
+set flow_corners {ss ff}
+if {[info exists ::env(FLOW_CORNER)]} {
+    set flow_corners $::env(FLOW_CORNER)
 }
-foreach lib [concat $libs_ff $macro_libs] {
-    read_liberty -corner ff $lib
+define_corners {*}$flow_corners
+foreach corner $flow_corners {
+    foreach lib [concat [set libs_$corner] $macro_libs] {
+        read_liberty -corner $corner $lib
+    }
 }
 
 proc block {} {

@@ -43,3 +43,42 @@ proc report_stage {name units} {
     puts $summary "instances [llength [[block] getInsts]]"
     close $summary
 }
+
+# Hold buffers in front of macro inputs, counted per macro group (the unit that owns the macro and
+# the macro's master). A chain of hold buffers is walked back from each input pin, and a buffer that
+# serves several pins counts once.
+proc report_macro_hold_buffers {file} {
+    set buffers [dict create]
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} continue
+        set group [list [lindex [split [$inst getName] .] 0] [$master getName]]
+        dict lappend buffers $group
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            while {$net ne "NULL"} {
+                set driver NULL
+                foreach candidate [$net getITerms] {
+                    if {[$candidate isOutputSignal]} { set driver $candidate }
+                }
+                if {$driver eq "NULL" || ![string match hold* [[$driver getInst] getName]]} break
+                dict lappend buffers $group [[$driver getInst] getName]
+                set net NULL
+                foreach input [[$driver getInst] getITerms] {
+                    if {[$input isInputSignal]} { set net [$input getNet] }
+                }
+            }
+        }
+    }
+    set out [open $file w]
+    puts $out [format "%-16s %-20s %s" unit macro hold_buffers]
+    set all {}
+    foreach group [lsort [dict keys $buffers]] {
+        set names [lsort -unique [dict get $buffers $group]]
+        puts $out [format "%-16s %-20s %d" {*}$group [llength $names]]
+        lappend all {*}$names
+    }
+    puts $out [format "%-16s %-20s %d" total {} [llength [lsort -unique $all]]]
+    close $out
+}

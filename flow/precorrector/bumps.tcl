@@ -1,8 +1,8 @@
-# Usage: tclsh flow/precorrector/bumps.tcl DIE_WIDTH DIE_HEIGHT
-# Prints the [power] feed points for signoff/precorrector.toml. Bumps stand on a 50 um grid per rail,
-# VDD offset by half a pitch from VSS, and each 16 um pad feeds the M9 straps under it every 2 um.
-
 lassign $argv die_width die_height
+
+# BUMP PADS
+# Bumps stand on a 50 um grid per rail, VDD offset by half a pitch from VSS, and each 16 um pad
+# feeds the M9 straps under it every 2 um.
 set pitch 50.0
 set pad 16.0
 foreach {net offset strap_offset} {VDD 25.0 0.0 VSS 0.0 5.0} {

@@ -28,3 +28,6 @@ export SCAN_MAX_LENGTH  = 600
 
 # PLACEMENT
 export PLACE_DENSITY    = 0.62
+
+# GDS
+export CELL_GDS         = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds

@@ -1,0 +1,13 @@
+source flow/lib/open.tcl
+source flow/lib/report.tcl
+set block_dir $::env(BLOCK_DIR)
+set ::clock_tree_built 1
+load_stage $::env(IN_ODB)
+set_propagated_clock [all_clocks]
+source $block_dir/route.tcl
+
+# DETAILED ROUTE
+detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt \
+    -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers end] \
+    -droute_end_iter $route_end_iteration -verbose 1
+save_stage route

@@ -1,0 +1,35 @@
+source flow/lib/open.tcl
+source flow/lib/report.tcl
+set ::clock_tree_built 1
+load_stage $::env(IN_ODB)
+set_propagated_clock [all_clocks]
+
+# FILL
+# Only the plain fillers go in after routing. They carry nothing but the rails, where decap cells
+# could break spacing to the wires beside them.
+filler_placement [lsearch -all -inline $::fill_cells FILLER*]
+global_connect
+check_placement -verbose
+
+# DATABASE, DEF AND NETLIST
+# Written before extraction, which drops the router's patches.
+save_stage final
+write_def $::env(OUT_DIR)/final.def
+set physical [list]
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match FILLER* [$master getName]]} {
+            lappend physical [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical $::env(OUT_DIR)/final.v
+
+# REPORTS
+# Timing of the routed design on the kit's extraction rules, slow corner.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::rcx_rules
+write_spef $::env(OUT_DIR)/final_flow.spef
+read_spef $::env(OUT_DIR)/final_flow.spef
+report_stage final $::env(UNITS)
+report_macro_hold_buffers $::env(OUT_DIR)/final_macro_hold.rpt
