@@ -81,13 +81,23 @@ Runs
    * - ``capture``
      - Ten pairs at loop delays 1450, 1450, 1449, 1448, 1447, 0, 1, 2, 3 and 700 samples, a
        two-word ``tx_valid`` gap every 61 words, and an ``obs_valid`` gap inside the capture of
-       pair 2, which must be discarded, counted and retaken. Taps against the models.
+       pair 2, which must be discarded, counted and retaken. Taps against the models. Then pairs
+       rejected for a peak in the last 16 lags (loop delays 1500 and 1503, pairs 0 and 1, the
+       first retaken with its peak at lag 42 of a correlator pass) and for an agreement below a
+       threshold of 160, each counted, keeping its pair index and taken again into the other bank.
+       Last, with sub-DAC 3 inverted, two pairs at lag 62 of a pass whose agreement, planned from
+       the stimulus and the loop model before the capture starts, lies one below and then exactly
+       at 256 plus ``CORR_THRESHOLD``. The first is rejected and counted, and its retake accepted.
      - Capture and alignment, Phase bookkeeping
      - DR-3, DR-10, DR-13, S2-3
    * - ``repeat``
      - Two adaptations on one mismatch, whose taps agree with the models and within 8 LSB of each
-       other, then a third after the gain of sub-DAC 1 changes to 1.06.
-     - Capture and alignment, Solver
+       other, then a third after the gain of sub-DAC 1 changes to 1.06. Then two adaptations
+       without model vectors. The first, with the gain of sub-DAC 2 cut by a quarter, must
+       saturate a tap and end with ``fail``, ``tap_saturated`` set and the active taps unchanged.
+       The second, on the third's mismatch, must swap with ``tap_saturated`` clear and taps within
+       8 LSB of the third's.
+     - Capture and alignment, Solver, Refit
      - DR-2, R4-3, R5-4
    * - ``narrowband``
      - One adaptation on a single 0.5 GHz carrier with the flag limit at 62. Status, flagged count
@@ -110,7 +120,8 @@ Every run also checks each DAC word against the filter formula, ``dac_valid`` ag
 every cycle of a core reset, and every pair record that it reads.
 A record must name the lowest lag of the largest sign agreement between the history, rebuilt from
 the DAC words seen at the pins, and a capture of 64 valid observation words that ended three or
-four words before the freeze, as the testbench sent them.
+four words before the freeze, as the testbench sent them, and is marked accepted exactly when
+that lag is at most 1519 and the agreement reaches 256 plus ``CORR_THRESHOLD``.
 
 Figures
 -------
@@ -133,6 +144,37 @@ The workload run measures the figures from the ports and registers alone.
    * - ``latency_cycles``
      - from the first valid transmit word after reset to the first ``dac_valid``
      - 8
+
+Coverage and mutants
+--------------------
+
+The sign-off command measures both from the ten runs together.
+Coverage reached 99.6% of lines and 98.7% of branches, against 90% for each, with no exclusion.
+What is left is listed in its report: the accumulator's saturation and out-of-range arms and the
+FFT butterfly's 16-bit saturation, which the specified twiddle table cannot reach, the FFT's shift
+by two, and a few clamps of the solver's multiply-accumulate.
+
+The mutant check caught 28 of 30 drawn mutants and 16 of 20 in control logic (bars 26 and 14).
+Each of the six survivors changes nothing at the ports, and each proof or set-aside analysis ran
+out of time on this design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port sees it
+   * - ``apb_regs``, ``abort`` set during an APB reset without a pending request
+     - the acknowledge that the APB side waits for clears ``abort`` in the same cycle
+   * - ``sram_128x64``, chip enable of FFT memory B stuck high
+     - extra reads of an idle macro, whose data nothing takes
+   * - ``bin_solver``, ``valid_count[6]`` stuck low
+     - at most 62 bins are solved, so the bit never rises
+   * - ``capture_correlate``, capture reads in the eight fill slots
+     - those counts fall in search cycles and are discarded
+   * - ``capture_correlate``, correlator clock gate held open
+     - power only, since the search cycles clear the totals
+   * - ``tap_refit``, ``huge_tap`` loaded at every step but the first
+     - the exponent only changes outside the conversion, so the last value is the same
 
 Not covered
 -----------

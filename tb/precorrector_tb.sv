@@ -961,14 +961,20 @@ module precorrector_tb;
 
   // PAIR RECORDS
   reg  [31:0] last_capture_word;
+  reg  [31:0] last_info;
   reg  [31:0] last_window;
   reg  [31:0] last_capture;
+  integer     last_peak;
+  integer     last_late;
   integer     correlation_threshold;
 
   initial begin
     last_capture_word     = 32'd0;
+    last_info             = 32'd0;
     last_window           = 32'd0;
     last_capture          = 32'd0;
+    last_peak             = 0;
+    last_late             = 3;
     correlation_threshold = 0;
   end
 
@@ -1013,7 +1019,8 @@ module precorrector_tb;
   endtask
 
   // A record must follow from a capture of 64 valid words whose last was taken three or four words
-  // before the freeze, with the lowest lag of the largest agreement.
+  // before the freeze, with the lowest lag of the largest agreement. The pair is accepted exactly
+  // when that lag is below the last 16 and the agreement reaches 256 plus the threshold.
   task automatic check_record(input [31:0] info, input [31:0] capture_word, input [31:0] window,
                               input integer expected_index, output longint first_word);
     integer delay;
@@ -1024,6 +1031,7 @@ module precorrector_tb;
     integer words_late;
     longint first_tick;
     bit     found;
+    bit     accept;
     delay  = info[31:16];
     offset = info[13:12];
     index  = info[6:0];
@@ -1038,27 +1046,31 @@ module precorrector_tb;
     if (expected_index >= 0 && index != expected_index) begin
       fail($sformatf("record of pair %0d, expected pair %0d", index, expected_index));
     end
-    if (!info[7]) begin
-      fail($sformatf("record of pair %0d not marked accepted", index));
-    end
     found = 1'b0;
+    last_peak = -1;
     for (words_late = 3; words_late <= 4 && !found; words_late = words_late + 1) begin
       first_tick = longint'(capture_word) + stream.base - words_late - 64;
       if (loop.words_valid(first_tick, loop.delay)) begin
         peak_lag(first_tick, capture_word, lag, peak);
-        if (lag == delay && lag <= 1519 && peak >= 256 + correlation_threshold) begin
+        accept = lag <= 1519 && peak >= 256 + correlation_threshold;
+        if (lag == delay) begin
+          last_peak = peak;
+        end
+        if (lag == delay && accept == info[7]) begin
           found = 1'b1;
           first_word = first_tick;
+          last_late = words_late;
         end
       end
     end
     if (!found) begin
-      fail($sformatf("record delay %0d at freeze word %0d does not follow from a capture with loop delay %0d",
-                     delay, capture_word, loop.delay));
+      fail($sformatf("record delay %0d, accepted %b at freeze word %0d does not follow from a capture with loop delay %0d",
+                     delay, info[7], capture_word, loop.delay));
     end else if (delay - loop.delay != 24 && delay - loop.delay != 32) begin
       $display("%s: pair %0d aligned with delay %0d at a loop delay of %0d", case_name, index, delay,
                loop.delay);
     end
+    last_info    = info;
     last_window  = window;
     last_capture = 8 * (first_word - stream.base) - loop.delay;
   endtask
@@ -1114,7 +1126,8 @@ module precorrector_tb;
   integer     discards_expected;
   longint     irq_tick;
   string      case_name;
-  reg  [8*TAP_COUNT-1:0] adapted_taps [0:3];
+  reg  [8*TAP_COUNT-1:0] adapted_taps [0:7];
+  reg  [31:0] adapted_status [0:7];
 
   initial begin
     record_position   = 1;
@@ -1194,7 +1207,9 @@ module precorrector_tb;
     discards_expected = discards_expected + 1;
   endtask
 
-  task automatic adapt(input integer number, input integer gap_pair);
+  // An adaptation that is not modelled has no recorded windows or expected taps, and only its
+  // pair records, status and interrupt are checked here.
+  task automatic adapt(input integer number, input integer gap_pair, input bit modelled);
     bit [31:0] data;
     bit [31:0] status;
     bit [31:0] flagged;
@@ -1228,7 +1243,7 @@ module precorrector_tb;
     reg_read(REG_CAPTURE_ERRORS, errors_before);
     reg_read(REG_PAIR_CAPTURE, last_capture_word);
     loop.delay = delays[0];
-    if (!record_mode && record_words[record_position] != captures) begin
+    if (modelled && !record_mode && record_words[record_position] != captures) begin
       fail($sformatf("%s adaptation %0d: the recorded windows are for %0d pairs", case_name, number,
                      record_words[record_position]));
     end
@@ -1242,16 +1257,19 @@ module precorrector_tb;
     while (irq !== 1'b1) begin
       if (pair < captures) begin
         poll_record(fresh, first_word, pair);
+        if (fresh && !last_info[7]) begin
+          fail($sformatf("%s adaptation %0d pair %0d rejected by the alignment", case_name, number, pair));
+        end
         if (fresh) begin
           if (stream.tick - pair_tick > pair_cycles_max) begin
             pair_cycles_max = stream.tick - pair_tick;
           end
           pair_tick = stream.tick;
-          if (record_mode) begin
+          if (modelled && record_mode) begin
             $display("RECORD %s %0d window %0d %08h %08h", case_name, number, pair, last_window,
                      last_capture);
-          end else if (record_words[record_position + 1 + 2 * pair] !== last_window
-                       || record_words[record_position + 2 + 2 * pair] !== last_capture) begin
+          end else if (modelled && (record_words[record_position + 1 + 2 * pair] !== last_window
+                                    || record_words[record_position + 2 + 2 * pair] !== last_capture)) begin
             fail($sformatf("%s adaptation %0d pair %0d took windows %0d and %0d, recorded %0d and %0d; run make model-vectors",
                            case_name, number, pair, last_window, last_capture,
                            record_words[record_position + 1 + 2 * pair],
@@ -1302,7 +1320,8 @@ module precorrector_tb;
       stream.add_bank(swap_word, active);
     end
     stream.release_hold();
-    adapted_taps[number] = active;
+    adapted_taps[number]   = active;
+    adapted_status[number] = status;
     if (status[STATUS_BUSY]) begin
       fail("status still busy after the interrupt");
     end
@@ -1328,9 +1347,9 @@ module precorrector_tb;
     $display("%s adaptation %0d: %0d pairs in %0d cycles, taps %s, flagged %0d, status 0x%03h",
              case_name, number, captures, irq_tick - start_tick, taps_text(swapped ? active : shadow),
              flagged, status);
-    if (record_mode) begin
+    if (modelled && record_mode) begin
       $display("RECORD %s %0d swap 0 %08h", case_name, number, swapped ? swap_word : 32'hFFFF_FFFF);
-    end else begin
+    end else if (modelled) begin
       expect_base = number * EXPECT_STRIDE;
       for (k = 0; k < TAP_COUNT && swapped; k = k + 1) begin
         want = $signed(expect_words[expect_base + k]);
@@ -1361,10 +1380,10 @@ module precorrector_tb;
         fail($sformatf("%s adaptation %0d did not swap, the floating-point adaptation does", case_name,
                        number));
       end
-      if (status[STATUS_FLAGGED] != (flagged > setup[7])) begin
-        fail($sformatf("status flag bit %b with %0d flagged bins and a limit of %0d",
-                       status[STATUS_FLAGGED], flagged, setup[7]));
-      end
+    end
+    if (status[STATUS_FLAGGED] != (flagged > setup[7])) begin
+      fail($sformatf("status flag bit %b with %0d flagged bins and a limit of %0d",
+                     status[STATUS_FLAGGED], flagged, setup[7]));
     end
     reg_read(REG_CAPTURE_ERRORS, data);
     if (data[15:0] != errors_before[15:0] + discards_expected) begin
@@ -1374,7 +1393,9 @@ module precorrector_tb;
       fail($sformatf("%0d pairs rejected by the correlation", data[31:16] - errors_before[31:16]));
     end
     discards_expected = 0;
-    record_position = record_position + 2 * captures + 2;
+    if (modelled) begin
+      record_position = record_position + 2 * captures + 2;
+    end
   endtask
 
   function automatic string taps_text(input reg [8*TAP_COUNT-1:0] taps);
@@ -1425,7 +1446,7 @@ module precorrector_tb;
     measure_tone(before_db);
     load_twiddles();
     wait_word(stream.burst_end + 8);
-    adapt(0, -1);
+    adapt(0, -1, 1'b1);
 
     // Images of the same tone with the new taps
     stream.burst_start = stream.wc + 16;
@@ -1446,23 +1467,228 @@ module precorrector_tb;
     end
   endtask
 
+  // PLANNED CAPTURES
+  localparam integer PLAN_SPAN = 1024;
+
+  // Loop delay that puts the peak at a lag of residue modulo 64, with the freeze distance of the
+  // last record
+  function automatic integer delay_for_lag(input integer residue);
+    return 640 + residue - 8 * last_late;
+  endfunction
+
+  // Sign agreement at the true lag of a capture whose first word is sent in cycle t, from the codes
+  // that the stimulus and the known banks will give and from the loop model. Returns the first t
+  // from earliest on, within span cycles, with the wanted agreement (any for a negative wanted),
+  // or -1.
+  task automatic plan_capture(input longint earliest, input integer span, input integer delay,
+                              input integer wanted, output longint first_tick, output integer agreement);
+    reg [111:0] words [0:PLAN_SPAN+65];
+    bit         agree [0:8*PLAN_SPAN+511];
+    reg signed [13:0] codes [0:2];
+    reg signed [11:0] observed;
+    longint     first_sample;
+    longint     first_word;
+    longint     n;
+    integer     samples;
+    integer     total;
+    integer     i;
+    integer     k;
+    first_sample = 8 * (earliest - stream.base) - delay;
+    first_word   = (first_sample - 2) >>> 3;
+    samples      = 8 * span + 512;
+    for (k = 0; k < samples / 8 + 2; k = k + 1) begin
+      words[k] = stream.planned_word(first_word + k);
+    end
+    for (i = 0; i < samples; i = i + 1) begin
+      for (k = 0; k < 3; k = k + 1) begin
+        n = first_sample + i - k;
+        codes[k] = words[(n >>> 3) - first_word][14 * (n & 7) +: 14];
+      end
+      observed = loop.response(first_sample + i + 8 * stream.base, codes[0], codes[1], codes[2]);
+      agree[i] = codes[0][13] == observed[11];
+    end
+
+    // Slide the window a word at a time
+    total = 0;
+    for (i = 0; i < 512; i = i + 1) begin
+      total = total + agree[i];
+    end
+    first_tick = -1;
+    agreement  = -1;
+    for (k = 0; k < span && first_tick < 0; k = k + 1) begin
+      if (wanted < 0 || total == wanted) begin
+        first_tick = earliest + k;
+        agreement  = total;
+      end
+      for (i = 0; i < 8; i = i + 1) begin
+        if (agree[512 + 8 * k + i]) begin
+          total = total + 1;
+        end
+        if (agree[8 * k + i]) begin
+          total = total - 1;
+        end
+      end
+    end
+  endtask
+
+  // One capture of a running adaptation, held with obs_valid low until the loop delay is set. A
+  // planned capture starts with the word sent in cycle first_tick and must reach the agreement
+  // that the testbench computed for it in advance.
+  task automatic held_capture(input integer delay, input integer index, input bit accepted,
+                              input longint first_tick, input integer agreement);
+    bit     fresh;
+    bit     bank;
+    longint first_word;
+    longint limit;
+    wait_state(1, 400);
+    bank = last_info[8];
+    if (first_tick < 0) begin
+      clk_cycles(400);
+      @(posedge obs_clk);
+      #(0.3 * period_ns);
+    end else begin
+      if (stream.tick > first_tick - 2) begin
+        fail($sformatf("pair %0d planned to start in cycle %0d, already at %0d", index, first_tick,
+                       stream.tick));
+      end
+      do begin
+        @(posedge obs_clk);
+        #(0.3 * period_ns);
+      end while (loop.last_tick < first_tick - 1);
+    end
+    loop.delay    = delay;
+    loop.hold_low = 1'b0;
+    obs_cycles(100);
+    loop.hold_low = 1'b1;
+    limit = stream.tick + 4000;
+    fresh = 1'b0;
+    while (!fresh && stream.tick < limit) begin
+      poll_record(fresh, first_word, index);
+    end
+    if (!fresh) begin
+      fail($sformatf("no record for pair %0d at loop delay %0d", index, delay));
+    end else begin
+      if (last_info[7] != accepted) begin
+        fail($sformatf("pair %0d at loop delay %0d, threshold %0d and agreement %0d has accepted %b, the stimulus needs %b",
+                       index, delay, correlation_threshold, last_peak, last_info[7], accepted));
+      end
+      if (last_info[8] == bank) begin
+        fail($sformatf("pair %0d captured into bank %0d, which holds the previous record", index, bank));
+      end
+      if (first_tick >= 0 && (first_word != first_tick || last_peak != agreement)) begin
+        fail($sformatf("pair %0d began with the word of cycle %0d at agreement %0d, planned %0d at %0d",
+                       index, first_word, last_peak, first_tick, agreement));
+      end
+      $display("%s: pair %0d at loop delay %0d, lag %0d, agreement %0d, threshold %0d, accepted %b",
+               case_name, index, delay, last_info[31:16], last_peak, correlation_threshold, last_info[7]);
+    end
+  endtask
+
+  // Pairs rejected for a peak in the last 16 lags and for an agreement below the threshold. Each is
+  // counted, keeps the index of its pair, and is taken again. The threshold is only written while
+  // no adaptation runs, because the order of such a write against a capture is free.
+  task automatic rejected_pairs();
+    bit [31:0] errors_before;
+    bit [31:0] errors_after;
+    reg signed [15:0] gain;
+
+    // Peaks in the last 16 lags. The first retake peaks at lag 42 of its correlator pass.
+    reg_read(REG_CAPTURE_ERRORS, errors_before);
+    reg_write(REG_CORRELATION, 0);
+    correlation_threshold = 0;
+    loop.hold_low = 1'b1;
+    reg_write(REG_CONTROL, START);
+    held_capture(1500, 0, 1'b0, -1, -1);
+    held_capture(delay_for_lag(42), 0, 1'b1, -1, -1);
+    held_capture(1503, 1, 1'b0, -1, -1);
+    held_capture(3, 1, 1'b1, -1, -1);
+    reg_read(REG_CAPTURE_ERRORS, errors_after);
+    if (errors_after !== errors_before + (32'd2 << 16)) begin
+      fail($sformatf("capture errors 0x%08h after two rejected pairs, 0x%08h before", errors_after,
+                     errors_before));
+    end
+
+    // Agreement below the threshold, in a new adaptation after the core reset. An inverted
+    // sub-DAC 1 turns a quarter of the signs, which leaves the peak near 384 of 512.
+    core_reset(0.5, 64);
+    first_core_read(REG_CAPTURE_ERRORS, 32'd0);
+    last_capture_word = 0;
+    last_info = 0;
+    reg_write(REG_CORRELATION, 160);
+    correlation_threshold = 160;
+    gain = loop.kernel[1][0];
+    loop.kernel[1][0] = -gain;
+    reg_write(REG_CONTROL, START);
+    held_capture(700, 0, 1'b0, -1, -1);
+    loop.kernel[1][0] = gain;
+    held_capture(700, 0, 1'b1, -1, -1);
+    expect_read(REG_CAPTURE_ERRORS, 32'h0001_0000, 32'hFFFF_FFFF);
+    expect_read(REG_STATUS, 32'h23, 32'h77);
+    loop.hold_low = 1'b0;
+  endtask
+
+  // Pairs whose agreement lies one below and exactly at 256 plus the threshold, at lag 62 of a
+  // correlator pass. Sub-DAC 3 is inverted, so about a quarter of the signs differ. The codes are
+  // planned ahead to choose the threshold and the cycles in which the two captures start.
+  task automatic limit_pairs();
+    reg signed [15:0] gain;
+    longint first_tick;
+    integer delay;
+    integer agreement;
+    integer wanted;
+
+    core_reset(0.5, 64);
+    first_core_read(REG_CAPTURE_ERRORS, 32'd0);
+    last_capture_word = 0;
+    last_info = 0;
+    delay = delay_for_lag(62);
+    gain = loop.kernel[3][0];
+    loop.kernel[3][0] = -gain;
+    plan_capture(stream.tick + 1500, 1, delay, -1, first_tick, agreement);
+    correlation_threshold = agreement + 1 - 256;
+    if (correlation_threshold < 0 || correlation_threshold > 255) begin
+      fail($sformatf("planned agreement %0d leaves no threshold one above it", agreement));
+      correlation_threshold = 0;
+    end
+    reg_write(REG_CORRELATION, correlation_threshold);
+    loop.hold_low = 1'b1;
+    reg_write(REG_CONTROL, START);
+    held_capture(delay, 0, 1'b0, first_tick, agreement);
+
+    // The retake, at the first start whose agreement reaches the limit
+    wanted = agreement + 1;
+    plan_capture(stream.tick + 600, PLAN_SPAN, delay, wanted, first_tick, agreement);
+    if (first_tick < 0) begin
+      fail($sformatf("no capture start within %0d cycles reaches an agreement of %0d", PLAN_SPAN, wanted));
+    end else begin
+      held_capture(delay, 0, 1'b1, first_tick, agreement);
+    end
+    loop.kernel[3][0] = gain;
+    expect_read(REG_CAPTURE_ERRORS, 32'h0001_0000, 32'hFFFF_FFFF);
+    expect_read(REG_STATUS, 32'h23, 32'h77);
+    loop.hold_low = 1'b0;
+  endtask
+
   task automatic run_capture();
     load_case("capture");
     release_resets();
     load_twiddles();
-    adapt(0, 2);
+    adapt(0, 2, 1'b1);
+    rejected_pairs();
+    limit_pairs();
     clk_cycles(300);
   endtask
 
   task automatic run_repeat();
+    reg signed [15:0] gain;
     integer k;
     integer limit;
     integer difference;
     load_case("repeat");
     release_resets();
     load_twiddles();
-    adapt(0, -1);
-    adapt(1, -1);
+    adapt(0, -1, 1'b1);
+    adapt(1, -1, 1'b1);
 
     // A changed mismatch must move the taps
     for (integer p = 0; p < 4; p = p + 1) begin
@@ -1470,7 +1696,7 @@ module precorrector_tb;
         loop.kernel[p][j] = setup[41 + 3 * p + j][15:0];
       end
     end
-    adapt(2, -1);
+    adapt(2, -1, 1'b1);
     if (adapted_taps[2] == adapted_taps[1]) begin
       fail("taps did not follow the changed mismatch");
     end
@@ -1483,6 +1709,31 @@ module precorrector_tb;
                        $signed(adapted_taps[0][8*k +: 8]), $signed(adapted_taps[1][8*k +: 8])));
       end
     end
+
+    // A refit that saturates a tap and must not swap, then one on the previous mismatch that swaps
+    // and must clear the saturation flag. Cutting the gain of sub-DAC 2 by a quarter calls for a
+    // correction of about +0.28 on that phase, more than twice the largest tap of 127/1024.
+    gain = loop.kernel[2][0];
+    loop.kernel[2][0] = 3 * gain / 4;
+    adapt(3, -1, 1'b0);
+    if (adapted_status[3][STATUS_SWAPPED] || !adapted_status[3][STATUS_SATURATED]) begin
+      fail($sformatf("adaptation with a saturating tap ended with status 0x%03h", adapted_status[3]));
+    end
+    if (adapted_taps[3] != adapted_taps[2]) begin
+      fail("active taps changed without a swap");
+    end
+    loop.kernel[2][0] = gain;
+    adapt(4, -1, 1'b0);
+    if (!adapted_status[4][STATUS_SWAPPED] || adapted_status[4][STATUS_SATURATED]) begin
+      fail($sformatf("adaptation after a saturated refit ended with status 0x%03h", adapted_status[4]));
+    end
+    for (k = 0; k < TAP_COUNT; k = k + 1) begin
+      difference = $signed(adapted_taps[2][8*k +: 8]) - $signed(adapted_taps[4][8*k +: 8]);
+      if (difference > limit || difference < -limit) begin
+        fail($sformatf("tap %0d is %0d after the third adaptation and %0d after the fifth on the same mismatch",
+                       k, $signed(adapted_taps[2][8*k +: 8]), $signed(adapted_taps[4][8*k +: 8])));
+      end
+    end
     clk_cycles(300);
   endtask
 
@@ -1490,7 +1741,7 @@ module precorrector_tb;
     load_case("narrowband");
     release_resets();
     load_twiddles();
-    adapt(0, -1);
+    adapt(0, -1, 1'b1);
     clk_cycles(300);
   endtask
 
@@ -1498,7 +1749,7 @@ module precorrector_tb;
     load_case("lowexcite");
     release_resets();
     load_twiddles();
-    adapt(0, -1);
+    adapt(0, -1, 1'b1);
     clk_cycles(300);
   endtask
 
@@ -1506,7 +1757,7 @@ module precorrector_tb;
     load_case("matched");
     release_resets();
     load_twiddles();
-    adapt(0, -1);
+    adapt(0, -1, 1'b1);
     clk_cycles(300);
   endtask
 
@@ -1521,7 +1772,7 @@ module precorrector_tb;
       "apb":         begin watchdog_ns = 2.0e5;  run_apb();         end
       "workload":    begin watchdog_ns = 4.0e5;  run_workload();    end
       "capture":     begin watchdog_ns = 4.0e5;  run_capture();     end
-      "repeat":      begin watchdog_ns = 6.0e5;  run_repeat();      end
+      "repeat":      begin watchdog_ns = 8.0e5;  run_repeat();      end
       "narrowband":  begin watchdog_ns = 6.0e5;  run_narrowband();  end
       "matched":     begin watchdog_ns = 6.0e5;  run_matched();     end
       "lowexcite":   begin watchdog_ns = 6.0e5;  run_lowexcite();   end

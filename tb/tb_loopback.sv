@@ -89,13 +89,11 @@ module tb_loopback (
     return code_ring[w % CODE_RING][14*(n % 8) +: 14];
   endfunction
 
-  function automatic signed [11:0] observe(input longint m);
+  // Observed sample m from the codes of samples m, m-1 and m-2
+  function automatic signed [11:0] response(input longint m, input signed [13:0] code0,
+                                            input signed [13:0] code1, input signed [13:0] code2);
     longint total;
-    integer offset;
-    total = 0;
-    for (offset = 0; offset < 3; offset = offset + 1) begin
-      total = total + kernel[(m - offset) & 3][offset] * code_at(m - offset);
-    end
+    total = kernel[m & 3][0] * code0 + kernel[(m - 1) & 3][1] * code1 + kernel[(m - 2) & 3][2] * code2;
     total = (total + 8192) >>> 14;
     if (total > 2047) begin
       total = 2047;
@@ -104,6 +102,10 @@ module tb_loopback (
       total = -2048;
     end
     return total[11:0];
+  endfunction
+
+  function automatic signed [11:0] observe(input longint m);
+    return response(m, code_at(m), code_at(m - 1), code_at(m - 2));
   endfunction
 
   // OBSERVATION WORD

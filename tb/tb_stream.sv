@@ -167,15 +167,6 @@ module tb_stream (
   endfunction
 
   // REFERENCE FILTER
-  function automatic signed [15:0] input_sample(input integer n);
-    integer w;
-    w = n >>> 3;
-    if (n < 0 || !in_valid[w % RING]) begin
-      return 16'sd0;
-    end
-    return in_ring[w % RING][16*(n % 8) +: 16];
-  endfunction
-
   function automatic integer bank_of(input integer w);
     integer b;
     bank_of = 0;
@@ -186,23 +177,22 @@ module tb_stream (
     end
   endfunction
 
-  function automatic [111:0] expected_word(input integer w);
+  // Eight codes of a word from its own and its neighbours' input samples, words w-1 to w+1 in
+  // bits 127..0 to 383..256
+  function automatic [111:0] filter_word(input integer bank, input [383:0] inputs);
     reg [111:0] word;
     integer lane;
     integer tap;
-    integer bank;
-    integer n;
     integer phase;
     reg signed [31:0] total;
     reg signed [31:0] rounded;
     word = 112'd0;
-    bank = bank_of(w);
     for (lane = 0; lane < 8; lane = lane + 1) begin
-      n     = 8 * w + lane;
       phase = lane % 4;
-      total = 1024 * input_sample(n);
+      total = 1024 * $signed(inputs[16*(lane + 8) +: 16]);
       for (tap = 0; tap < TAPS; tap = tap + 1) begin
-        total = total + bank_taps[bank][phase * TAPS + tap] * input_sample(n + tap - (TAPS - 1) / 2);
+        total = total + bank_taps[bank][phase * TAPS + tap]
+                        * $signed(inputs[16*(lane + 8 + tap - (TAPS - 1) / 2) +: 16]);
       end
       rounded = (total + 2048) >>> 12;
       if (rounded > 8191) begin
@@ -214,6 +204,34 @@ module tb_stream (
       word[14*lane +: 14] = rounded[13:0];
     end
     return word;
+  endfunction
+
+  function automatic [127:0] sent_input(input integer w);
+    if (w < 0 || !in_valid[w % RING]) begin
+      return 128'd0;
+    end
+    return in_ring[w % RING];
+  endfunction
+
+  function automatic [111:0] expected_word(input integer w);
+    return filter_word(bank_of(w), {sent_input(w + 1), sent_input(w), sent_input(w - 1)});
+  endfunction
+
+  // PLANNED CODES
+  // The DAC word that the stimulus and the known banks give for any word count, also for words
+  // not yet sent. A word with tx_valid low leaves as zeros.
+  function automatic [127:0] planned_input(input integer w);
+    if (w < 0 || !word_valid(w)) begin
+      return 128'd0;
+    end
+    return word_data(w);
+  endfunction
+
+  function automatic [111:0] planned_word(input integer w);
+    if (w < 0 || !word_valid(w)) begin
+      return 112'd0;
+    end
+    return filter_word(bank_of(w), {planned_input(w + 1), planned_input(w), planned_input(w - 1)});
   endfunction
 
   task automatic fail(input string what);
