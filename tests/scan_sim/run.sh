@@ -1,5 +1,4 @@
 #!/bin/sh
-# Usage: run.sh NETLIST CELL_MODELS STITCH_REPORT CHAINS OUT_DIR
 netlist=$1
 cells=$2
 report=$3
