@@ -26,7 +26,9 @@ estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -verbose
 # The kit's delay cells serve hold repair only.
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
-repair_timing -hold -hold_margin $route_hold_margin -verbose
+# Each hold pass on global-route parasitics is slow, and the last endpoints gain little, so the
+# passes are bounded.
+repair_timing -hold -hold_margin $route_hold_margin -max_iterations $route_hold_iterations -verbose
 set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
