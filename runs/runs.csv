@@ -9,3 +9,4 @@ r07,full RTL,place,-20.1,-20.1,-14.9,,,14056.1,115610,305.21 x 203.58,r07_trial.
 r08,full RTL (clean checkout),place,7.4,0.0,-14.9,,,14056.1,115544,305.21 x 203.58,r08_ci.rst
 r09,full RTL (clean checkout),cts,-0.0,-0.0,4.6,,,14056.1,127011,305.21 x 203.58,r09_clock_tree.rst
 r10,full RTL (clean checkout),cts,-0.9,-0.9,-9.5,,,14056.1,127103,305.21 x 203.58,r10_macro_clocks.rst
+r11,full RTL (loader fix),groute (stopped in hold repair),-80.2,-80.2,-81.6,0,,14074.0,127573,305.21 x 203.58,r11_first_route.rst

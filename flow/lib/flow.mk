@@ -6,6 +6,7 @@ SHELL        := /bin/bash
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
 THREADS      ?= 8
+ROUTE_THREADS ?= $(THREADS)
 FLOW_DIR      = build/flow
 STAMPS        = $(FLOW_DIR)/stamps
 LOGS          = $(FLOW_DIR)/logs
@@ -107,11 +108,11 @@ $(GROUTE_DB): $(STAMPS)/groute.hash
 # DETAILED ROUTE
 ROUTE_INPUTS = $(GROUTE_DB) flow/lib/open.tcl flow/lib/droute.tcl $(BLOCK_DIR)/route.tcl
 $(STAMPS)/route.hash: $(ROUTE_INPUTS) FORCE
-	$(call stamp,$(ROUTE_INPUTS),THREADS=$(THREADS))
+	$(call stamp,$(ROUTE_INPUTS),ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(ROUTE_DB): $(STAMPS)/route.hash
 	@mkdir -p $(@D) $(LOGS)
-	OUT_DIR=$(@D) IN_ODB=$(GROUTE_DB) $(OPENROAD) flow/lib/droute.tcl > $(LOGS)/route.log 2>&1 \
+	OUT_DIR=$(@D) IN_ODB=$(GROUTE_DB) THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/lib/droute.tcl > $(LOGS)/route.log 2>&1 \
 	    || { tail -20 $(LOGS)/route.log; exit 1; }
 	@grep -E "Total wire length|Total number of vias|violation" $(LOGS)/route.log | tail -5
 

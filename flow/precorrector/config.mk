@@ -29,5 +29,10 @@ export SCAN_MAX_LENGTH  = 600
 # PLACEMENT
 export PLACE_DENSITY    = 0.62
 
+# ROUTING
+# Detailed routing takes most of a run, so it gets more threads than the other stages, pinned so
+# that runs repeat.
+export ROUTE_THREADS    = 12
+
 # GDS
 export CELL_GDS         = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
