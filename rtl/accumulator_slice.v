@@ -1,4 +1,4 @@
-// One bin accumulator macro with its working register and read bus tap.
+// One bin accumulator macro with its working register and read register.
 module accumulator_slice #(
   parameter ENTRIES = 4
 ) (
@@ -8,8 +8,8 @@ module accumulator_slice #(
   // READ
   input  wire        read_en,
   input  wire [5:0]  read_bin,
-  input  wire [3:0]  select,     // one-hot entry onto the read bus
-  output wire [63:0] read_bus,
+  input  wire [3:0]  select,     // one-hot entry into the read register
+  output reg  [63:0] read_bus,   // zero unless an entry was selected the cycle before
 
   // WRITE
   input  wire [2:0]  capture,    // working entry that takes the write bus
@@ -65,7 +65,9 @@ module accumulator_slice #(
     .rdata (stored)
   );
 
-  // READ BUS TAP
+  // READ REGISTER
+  // The entry is registered next to the macro, so the OR of the seven slices is all that
+  // lies between this register and rd_data.
   wire [64*ENTRIES-1:0] tapped;
 
   genvar entry;
@@ -79,6 +81,8 @@ module accumulator_slice #(
     end
   endgenerate
 
-  assign read_bus = tapped[64*ENTRIES-1 -: 64];
+  always @(posedge clk) begin
+    read_bus <= tapped[64*ENTRIES-1 -: 64];
+  end
 
 endmodule

@@ -241,32 +241,34 @@ module spectral_accumulator (
 
   // SOLVER REQUESTS
   // A request is ignored while a pass runs, because the read bus belongs to the pass.
+  // An accepted request reads its macro in its own cycle, so its entry is on the memory
+  // output by the time its select is registered.
+  wire      request = rd_en & ~acc_busy;
   reg [3:0] request_valid;
-  reg [5:0] request_bin;
   reg [4:0] request_entry1;
   reg [4:0] request_entry2;
-  reg [4:0] request_entry3;
 
   always @(posedge clk) begin
     if (rst) begin
       request_valid <= 4'd0;
       rd_valid      <= 1'b0;
     end else begin
-      request_valid <= {request_valid[2:0], rd_en & ~acc_busy};
+      request_valid <= {request_valid[2:0], request};
       rd_valid      <= request_valid[3];
     end
   end
 
   always @(posedge clk) begin
-    request_bin    <= rd_bin;
     request_entry1 <= rd_entry;
     request_entry2 <= request_entry1;
-    request_entry3 <= request_entry2;
   end
 
   // SLICE CONTROL
-  // Slice s is read in the slot of its first entry, four cycles before that entry is
-  // put on the read bus, and its word stays on the memory output for the next 26 slots.
+  // Slice s is read in the slot of its first entry and its word stays on the memory output
+  // for the next 26 slots. Each select is registered three cycles after the read, when the
+  // word has arrived, and the slice registers its entry a cycle before rd_data takes it.
+  // The address follows running rather than the request, because no request is accepted
+  // while a pass runs, so rd_en stays off the address path.
   reg [SLICES*4-1:0] select;
   reg [SLICES*3-1:0] capture;
   reg [SLICES-1:0]   store;
@@ -274,7 +276,7 @@ module spectral_accumulator (
   reg                pass_end;
 
   wire [SLICES-1:0] read_en;
-  wire [5:0]        read_bin = request_valid[0] ? request_bin : bin;
+  wire [5:0]        read_bin = running ? bin : rd_bin;
   wire [63:0]       write_bus;
 
   wire [SLICES*4-1:0] select_next;
@@ -285,11 +287,11 @@ module spectral_accumulator (
   genvar e;
   generate
     for (s = 0; s < SLICES; s = s + 1) begin : g_control
-      assign read_en[s]    = (issue & (slot == 4 * s)) | (request_valid[0] & (request_entry1[4:2] == s));
+      assign read_en[s]    = (issue & (slot == 4 * s)) | (request & (rd_entry[4:2] == s));
       assign store_next[s] = tag_valid[3] & (tag_entry3 == ((s == SLICES - 1) ? LAST_SLOT : 4 * s + 3));
 
       for (e = 0; e < 4; e = e + 1) begin : g_select
-        assign select_next[4*s+e] = (tag_valid[1] & (tag_entry1 == 4 * s + e)) | (request_valid[2] & (request_entry3 == 4 * s + e));
+        assign select_next[4*s+e] = (tag_valid[0] & (tag_entry0 == 4 * s + e)) | (request_valid[1] & (request_entry2 == 4 * s + e));
       end
 
       for (e = 0; e < 3; e = e + 1) begin : g_capture
@@ -338,6 +340,7 @@ module spectral_accumulator (
 
   // READ BUS
   // The same register holds the old entry for the adder and the solver's read data.
+  // Every slice output is a register that is zero unless selected.
   reg [63:0] read_bus;
 
   always @(*) begin

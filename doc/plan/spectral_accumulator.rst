@@ -7,11 +7,13 @@ pipelined complex multiply-accumulate (``accumulator_mac``).
 Each of the seven bin accumulator macros sits in its own ``accumulator_slice``, placed against the
 macro's pin edge, so the 1,792-bit word of a bin stays local to the macros.
 The slices hang on one 64-bit read bus and one 64-bit write bus around the multiply-accumulate.
+Each slice drives the read bus from its own register, so only the seven-way OR of the bus and its
+wires lie between two registers.
 
 The unit has five modules:
 
 - ``spectral_accumulator``: sequencer, spectra memories, operand registers, read port;
-- ``accumulator_slice``: one ``sram_64x256``, its working register and its read bus tap;
+- ``accumulator_slice``: one ``sram_64x256``, its working register and its read register;
 - ``accumulator_mac``: pre-add, the three real products and their sums;
 - ``accumulator_align``: rounding and saturation of one product component;
 - ``accumulator_add``: the saturating 32-bit accumulate.
@@ -131,11 +133,13 @@ Each 16 x 17 product is split at bit 9 of its 17-bit factor over two register st
    * - 1
      - operand multiplexers, pre-adds ``a + b``, ``c + d``, ``c - d``, exponent sum
    * - 2
-     - six partial products
+     - six partial products, and the slice's one-hot entry select is registered
    * - 3
-     - product sums ``Pre`` and ``Pim`` (33 bits)
+     - product sums ``Pre`` and ``Pim`` (33 bits), and the slice takes the entry from its memory
+       output into its read register
    * - 4
-     - alignment and saturation, and the old entry is put on the read bus
+     - alignment and saturation, and the OR of the seven read registers is taken into ``rd_data``
+       as the old entry
    * - 5
      - accumulate with a carry select at bit 16, then saturation
    * - 6
@@ -156,14 +160,27 @@ A pass starts with six prologue slots (20 to 25) that fetch bin 0.
 
 Slice ``s`` reads bin ``k`` in slot ``4s`` and its memory output holds that word for the next 26
 slots, which covers its four entries.
+The word arrives three cycles after the read, in time for the first entry's select in cycle 3.
+We register the selected entry inside the slice, next to its macro, before the OR of the slices.
+Six of the macros stand along the south edge and the seventh in the north row, so the OR gathers
+wires from across the core.
+With the select and the OR in one cycle, the read bus was the worst setup path of the block at
+global route, 80 ps short at the slow corner after repair (run r11).
 The write of a bin falls six slots after the slice's last entry, and never in the slot of the
 slice's next read.
 
 Read port
 ^^^^^^^^^
 
-A request is registered, the slice that holds the entry reads its macro, and three cycles later
-the entry is put on the read bus.
+An accepted request reads the macro of the slice that holds the entry in the request cycle, with
+the address taken straight from ``rd_bin``.
+Three cycles later the word is on the memory output and the slice registers the entry, and in the
+next cycle the read bus takes it into ``rd_data``.
+The macro address follows ``running`` rather than the request, because ``acc_busy`` covers the
+whole pass and no request can meet a pass read.
+Note that ``rd_en``, ``rd_bin`` and ``rd_entry`` reach the input registers of the seven memory
+wrappers without a register in the accumulator, so the solver must drive them from flops or a
+shallow decode of its state.
 ``rd_data`` is the register that also holds the old entry for the adder, so it changes during a pass.
 Requests must not meet a pass, so any request while ``acc_busy`` is high is ignored and gets no
 ``rd_valid``.
@@ -182,21 +199,25 @@ Throughput and size
    * - Read latency
      - 5 cycles
    * - Cells, whole unit, macros as black boxes
-     - 18,422, of which 5,362 flops and 27 clock gates
+     - 19,235, of which 5,799 flops and 27 clock gates
    * - Cells, ``accumulator_mac`` with its align and add instances
      - 5,474
    * - Cells, seven ``accumulator_slice`` without their wrappers
-     - 2,565
+     - 3,013
    * - Cells, ``spectral_accumulator`` itself
-     - 1,291
+     - 1,274
    * - Cells, nine memory wrappers
-     - about 9,100
+     - about 9,700
 
 The cell counts come from a generic Yosys synthesis with ABC mapping to the ASAP7 LVT cells.
 The memory wrappers alone exceed the unit's planned 8,000 cells, because each ``sram_64x256``
 registers its 256-bit write data and read data (about 1,290 cells).
 A synthesis with the flow's Kogge-Stone adders and ABC area script puts the longest register to
-register path at about 630 ps at the slow corner, before wires and clock skew.
+register path at about 640 ps at the slow corner, before wires and clock skew, in the partial
+products.
+The read bus from the slice read registers to ``rd_data`` is two gates (about 110 ps), which leaves
+most of the cycle for the wires along the macro row.
+The slice's select and AND-OR into its read register take about 190 ps.
 
 Verification
 ^^^^^^^^^^^^
@@ -232,6 +253,12 @@ with gaps, comparing each against the model and checking the latency.
      - pass, largest entry 2^30, none saturated
    * - ``acc_busy`` from the cycle after ``acc_start`` to ``acc_done``, constant pass length
      - 69
+     - pass
+   * - a request in the ``acc_start`` cycle, answered from the previous pass
+     - 1
+     - pass
+   * - the first request of every readback in the ``acc_done`` cycle
+     - 6
      - pass
 
 Not covered here: resets in the middle of a pass, ``spec_we`` during a pass, and timing with wires.

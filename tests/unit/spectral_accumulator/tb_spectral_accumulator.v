@@ -140,9 +140,19 @@ module tb_spectral_accumulator;
       acc_start = 1'b1;
       acc_first = first;
       start     = cycle;
+      if (disturb) begin
+        // A request in the acc_start cycle is taken and reads the previous pass
+        rd_en    = 1'b1;
+        rd_bin   = 6'd37;
+        rd_entry = 5'd17;
+        queue_index[queue_tail] = 37 * 26 + 17;
+        queue_cycle[queue_tail] = cycle;
+        queue_tail = queue_tail + 1;
+      end
       @(negedge clk);
       acc_start = 1'b0;
       acc_first = ~first;
+      rd_en     = 1'b0;
       if (disturb) begin
         // A second start and solver requests while busy must be ignored
         repeat (100) @(negedge clk);
@@ -176,7 +186,10 @@ module tb_spectral_accumulator;
       check_base = check * ENTRIES;
       for (i = 0; i < ENTRIES; i = i + 1) begin
         index = (i * 797 + check * 331) % ENTRIES;
-        @(negedge clk);
+        // The first request falls in the acc_done cycle
+        if (i > 0) begin
+          @(negedge clk);
+        end
         rd_en    = 1'b1;
         rd_bin   = index / 26;
         rd_entry = index % 26;
