@@ -10,6 +10,8 @@ response, refits that inverse to taps and swaps the new taps in at a block bound
 The SoC holds one copy per DAC, eight in all.
 
 The block is hardened flat as one level named ``precorrector``.
+The RTL is frozen at commit 25f805f. A later RTL change needs a reason from a report, a review
+finding or a failing test.
 This document is the specification: the customer's requirements are cited as *the specification's
 requirements* (Precorrector requirements, section Requirements), and the design review findings are
 kept in the design review table.

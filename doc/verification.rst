@@ -148,14 +148,15 @@ The workload run measures the figures from the ports and registers alone.
 Coverage and mutants
 --------------------
 
-The sign-off command measures both from the ten runs together.
-Coverage reached 99.6% of lines and 98.7% of branches, against 90% for each, with no exclusion.
+The sign-off command measures both from the ten runs together, here at the RTL freeze (commit
+25f805f, ``signoff run signoff/precorrector.toml --only lock,design,bench,coverage,mutants``).
+Coverage reached 99.7% of lines and 98.7% of branches, against 90% for each, with no exclusion.
 What is left is listed in its report: the accumulator's saturation and out-of-range arms and the
 FFT butterfly's 16-bit saturation, which the specified twiddle table cannot reach, the FFT's shift
 by two, and a few clamps of the solver's multiply-accumulate.
 
-The mutant check caught 28 of 30 drawn mutants and 16 of 20 in control logic (bars 26 and 14).
-Each of the six survivors changes nothing at the ports, and each proof or set-aside analysis ran
+The mutant check caught 27 of 30 drawn mutants and 16 of 20 in control logic (bars 26 and 14).
+Each of the seven survivors changes nothing at the ports, and each proof or set-aside analysis ran
 out of time on this design:
 
 .. list-table::
@@ -163,6 +164,8 @@ out of time on this design:
 
    * - Mutant
      - Why no port sees it
+   * - ``spectral_accumulator``, ``tag_valid[0]`` stuck high in the select of entry 18
+     - the issue counter holds entry 18 only while a pass issues, when ``tag_valid[0]`` is high
    * - ``apb_regs``, ``abort`` set during an APB reset without a pending request
      - the acknowledge that the APB side waits for clears ``abort`` in the same cycle
    * - ``sram_128x64``, chip enable of FFT memory B stuck high
@@ -175,6 +178,9 @@ out of time on this design:
      - power only, since the search cycles clear the totals
    * - ``tap_refit``, ``huge_tap`` loaded at every step but the first
      - the exponent only changes outside the conversion, so the last value is the same
+
+Three earlier survivors got tests of their own: an agreement exactly at the acceptance limit at lag
+62 of a correlator pass, a peak at lag 42, and a swap after a saturated refit.
 
 Not covered
 -----------

@@ -21,6 +21,12 @@ points lower.
 The outline is fixed in ``flow/precorrector/config.mk`` from this synthesis, so that the bump plan
 holds from run to run.
 
+At the RTL freeze (commit 25f805f) synthesis gives 14,236 um2 of standard cells, with the
+accumulator's read registers added.
+With the 16,150 um2 of macros, 52% then asks for 62,600 um2 of core, or 306.5 x 204.3 um at 1.5:1.
+We keep the fixed outline of 305.21 x 203.58 um, where the starting utilization is 52.4%, inside
+the flow's span of two points, and propose it as the outline for the limits.
+
 Floorplan
 ~~~~~~~~~
 
