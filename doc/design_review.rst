@@ -78,8 +78,9 @@ First review of the plan
      - serious
      - Macro clock arrival planned against the input registers, delay cells in the hold list,
        buffers counted per macro group.
-     - first clock-tree run
-     - not run yet (no clock tree)
+     - clock-tree and global-route stage reports, per macro group
+     - measured: 1,313 at the clock tree of runs r11 and r12, 971 of them at the accumulator
+       macros (FP-3)
    * - DR-9
      - Single-point bumps on the thin M9 read 2.7% of static drop.
      - serious
@@ -430,3 +431,59 @@ Findings of the testbench
        pivot meets the floor is flagged.
      - ``matched``, ``narrowband``, ``repeat``
      - passes
+
+First full pass
+---------------
+
+Findings of the runs that took the full RTL past placement (records r11 to r13).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - FP-1
+     - The accumulator's read select (one-hot select over each slice's memory word, then a
+       seven-way OR across the south edge) missed 1.0 GHz by 126 ps at global route, 80 ps after
+       repair.
+     - serious
+     - Each slice registers its selected entry next to its macro, so only the OR lies before
+       ``rd_data``. No cycle count outside the accumulator changes.
+     - global route of run r13
+     - fixed in RTL (commit 25f805f)
+   * - FP-2
+     - Timed as core inputs at 400 ps, ``scan_en`` and ``test_mode`` left 1,710 scan-enable
+       endpoints 17.6 ps short at placement.
+     - minor
+     - Both pins are static in functional operation and get a 100 ps budget in the flow's reading.
+       Sign-off holds them by case analysis.
+     - placement of run r11
+     - fixed
+   * - FP-3
+     - The register tree of ``clk`` is nine buffers deep, with about 240 ps between the earliest
+       and latest register, and the clock-tree stage needs 9,547 hold delay cells, 1,313 of them in
+       front of the macros (971 at the accumulator macros).
+     - serious
+     - Not fixed. A shallower tree with a lower insertion delay is the next change to the clock.
+     - clock-tree stage of runs r11 and r12
+     - open
+   * - FP-4
+     - Hold repair on global-route parasitics took about three seconds a pass and stalled on a scan
+       input at -81.6 ps after 540 passes.
+     - serious
+     - The passes are bounded at 600. The stalled endpoint follows from FP-3.
+     - global route of run r11
+     - open
+   * - FP-5
+     - Yosys writes a variable-offset part-select store of the solver loader as a select at a
+       negative base, which Verilator reads as zeros, so the mutant check's reading of the RTL
+       failed five adaptation runs.
+     - serious
+     - The loader writes each bank's tags through constant slices.
+     - sign-off mutant check
+     - fixed
