@@ -52,3 +52,36 @@ Power
 Static IR drop is signed off at 2.5% per rail with each SRAM taken at 3 mW and the block's supply
 fed from the SoC's bumps over the block: each rail's bumps lie on a 50 um grid, the two rails
 offset by half a pitch, each bump a 16 um pad on the M9 straps under it.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed block into ``build/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``precorrector.gds``
+     - layout, streamed with the kit's cell layouts. The macros have no layout in the kit, so their
+       cells are empty and the chip's own macro layouts must be merged in.
+   * - ``precorrector.lef``
+     - abstract with pins on their edges and obstructions on every used layer
+   * - ``precorrector_ss.lib``, ``precorrector_ff.lib``
+     - timing models at SS and FF, each written in a session with one corner loaded
+   * - ``precorrector_ss.spef``, ``precorrector_ff.spef``
+     - extracted parasitics
+   * - ``precorrector.v``
+     - the routed netlist without fill and tap cells
+   * - ``precorrector.sdc``
+     - the functional mode as the timer holds it after the tree, test pins held low
+
+The timing models leave out the input drivers, so that the chip's own drivers are not counted
+twice.
+The macros have only a typical timing view, which is used at both corners with a 10% derate, so
+every figure on an SRAM path is an estimate.
+Port timing in the models counts from the block's clock pins, and the block's budgets count from
+the mean clock arrival at its registers (Precorrector specification, section Clocks, resets and
+modes), so the
+chip's clock tree must deliver ``clk`` to the block pin with the latency that the models state.
