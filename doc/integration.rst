@@ -83,5 +83,4 @@ The macros have only a typical timing view, which is used at both corners with a
 every figure on an SRAM path is an estimate.
 Port timing in the models counts from the block's clock pins, and the block's budgets count from
 the mean clock arrival at its registers (Precorrector specification, section Clocks, resets and
-modes), so the
-chip's clock tree must deliver ``clk`` to the block pin with the latency that the models state.
+modes), so the chip's clock tree must deliver ``clk`` to the block pin with the latency that the models state.
