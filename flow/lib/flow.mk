@@ -207,6 +207,8 @@ synth-units: $(UNITS_DIR)/stat.txt
 	@python3 flow/lib/unit_cells.py $< $(DESIGN)
 
 # LAYOUT PICTURE
+# The picture is drawn from the final database once it exists, else from the placed one.
+PICTURE_DB = $(firstword $(wildcard $(FINAL_DB)) $(PLACE_DB))
 picture: $(PLACE_DB)
-	IN_ODB=$(PLACE_DB) OUT_FILE=$(FLOW_DIR)/place/picture.txt $(OPENROAD) flow/lib/picture.tcl > $(LOGS)/picture.log 2>&1
+	IN_ODB=$(PICTURE_DB) OUT_FILE=$(FLOW_DIR)/place/picture.txt $(OPENROAD) flow/lib/picture.tcl > $(LOGS)/picture.log 2>&1
 	python3 flow/lib/picture.py $(FLOW_DIR)/place/picture.txt runs/layout.png

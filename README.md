@@ -10,75 +10,93 @@ bin for the inverse of the DAC's polyphase response with the common response div
 taps and swaps them in at a 64-word block boundary.
 It is hardened flat, with 18 SRAM macros, and is the first block built with our ASAP7 flow library.
 
-![Placed design](runs/layout.png)
+![Routed design](runs/layout.png)
 
-The picture is the placed design of the full RTL at TAPS = 3 (run r07 in `runs/runs.csv`): the
-accumulator columns along the south edge, the spectra, solution, FFT and twiddle memories in the
-north row, the capture register files as two facing pairs on the east side above the PLL keep-out
-(hatched, south-east), and the filter and APB logic to the west.
+The picture is the frozen RTL after global routing (run r13 in `runs/runs.csv`): the accumulator
+columns along the south edge, the spectra, solution, FFT and twiddle memories in the north row, the
+capture register files as two facing pairs on the east side above the PLL keep-out (hatched,
+south-east), the filter and APB logic to the west. Grey cells are buffers and hold delay cells
+added by the flow.
 
 ## Targets and results
 
-The design is **not signed off**: this is the trial netlist through placement.
+The design is **not signed off**. No whole `signoff run` has been made yet, so every sign-off
+check after layout is open.
 Figures on SRAM timing rest on the macros' typical-only views and are estimates.
 
 | Target (specification's requirements) | Limit | Result | Run, commit |
 |---|---|---|---|
-| Capture pair, transformed and accumulated | 10,000 cycles | 8,928 cycles | bench `test=workload`, see below |
-| Solve and refit of 64 bins | 20,000 cycles | 17,992 cycles (includes the wait for the block boundary) | bench `test=workload` |
-| Transmit-to-DAC latency, fixed | 8 cycles | 7 at every word | bench `test=workload`, `test=filter` |
-| Core clock, placed, SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty, ideal clocks | WNS >= -50 ps (trial) | +7.4 ps from a clean checkout (r08, commit 70fb53d); -20.1 ps in r07 | r08, r07 |
-| Instances | about 50,000 | 109,646 cells synthesized (14,056 um2), 115,610 placed | r05, r07 |
-| Starting utilization, cells and macros over the core less the keep-out | 52% | 52.08%, core 305.21 x 203.58 um (1.5:1) | r07, `make check-floorplan` |
-| SLVT share | 25% of cells | 4 cells at placement | r07, `make check-floorplan` |
-| Keep-out 1/5 x 1/3, south-east, no rows and no M1-M7 | | no rows, instances or M1-M7 shapes | r07, `make check-floorplan` |
-| Scan chains, one domain each, at most 600 flops | | 16,030 flops in 30 chains, longest 566 | r07 |
-| Bench runs (ten, under 40 s together) | all pass | all pass; fixed-point taps within 2 LSB of the floating-point reference | bench |
-| Setup and hold at SS and FF with extracted parasitics, IR drop 2.5%, DRC, LVS | | not run (no clock tree or routing yet) | |
+| Capture pair, transformed and accumulated | 10,000 cycles | 8,928 cycles | bench `test=workload`, 25f805f |
+| Solve and refit of 64 bins | 20,000 cycles | 17,992 cycles (includes the wait for the block boundary) | bench `test=workload`, 25f805f |
+| Transmit-to-DAC latency, fixed | 8 cycles | 7 at every word | bench, every run, 25f805f |
+| Bench runs (ten, under 40 s together) | all pass | all pass | `signoff --only bench`, 25f805f |
+| Line and branch coverage of all bench runs | 90% each | 99.7% lines, 98.7% branches, no exclusion | `signoff --only coverage`, 25f805f |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `signoff --only mutants`, 25f805f |
+| Core clock 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | WNS >= 0 | placed +2.2 ps, after the tree +4.6 ps, global route -53.8 ps in the flow's reading (worst functional path -36.2 ps) | r13, 25f805f |
+| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | after the tree +0.5 ps, global route -10.2 ps (SS, flow estimate) | r13 |
+| Setup and hold with extracted parasitics, both modes, every corner | | not run | |
+| Instances | about 50,000 | 110,886 cells synthesized (14,236 um2), 129,035 after global route | r13 |
+| Starting utilization, cells and macros over the core less the keep-out | 52% | 52.40%, core 305.21 x 203.58 um (1.5:1); 57.36% after global route | r13, `make check-utilization` |
+| SLVT share | 25% of cells | 1.39% of cells after global route | r13, `make check-vt` |
+| Keep-out 1/5 x 1/3, south-east, no rows and no M1-M7 | | no rows, instances or M1-M7 shapes | `make check-floorplan` in CI |
+| Scan chains, one domain each, at most 600 flops | | 16,467 flops in 30 chains, longest 581 | r13 |
+| Hold delay cells in front of the macros (DR-8) | counted per group | 1,559, 1,185 of them at the accumulator macros | r13 |
+| IR drop 2.5% per rail, RC fit (requirement 5), stage margins (requirement 6), DRC, LVS | | not measured yet | |
 
-The bench figures come from `signoff run signoff/precorrector.toml --only lock,design,bench` at the
-commit that carries this README; the flow figures from the runs named, recorded in `runs/`.
+The bench, coverage and mutant figures come from
+`signoff run signoff/precorrector.toml --only lock,design,bench,coverage,mutants` on the frozen RTL;
+the flow figures from the runs named, recorded in `runs/`.
 
 ## What is closed and what is open
 
-Closed in this trial:
+Closed:
 
-- The specification (`doc/plan.rst`), the interface document (`doc/interface.rst`), the
-  integration notes and the design review table (`doc/design_review.rst`), with the reviews of the
-  changed plan.
-- All six units at full size in RTL, each with a bit-exact Python model and a unit testbench that
-  passes, and the top-level testbench of ten runs.
-- The floating-point reference of the adaptation with its closed-loop image tests.
-- The flow through placement at 1.0 GHz, the SDC by mode and interface, the floorplan and scan check
-  and `signoff run --early` in CI.
+- The specification (`doc/plan.rst`), the interface document, the integration notes with the
+  hand-off views, the verification notes and the design review table, with the reviews of the
+  changed plan and the findings of the first full pass.
+- All six units at full size in RTL, each with a bit-exact Python model and a unit testbench, and
+  the top-level testbench of ten runs, which passes with coverage and mutants in CI.
+- RTL freeze at commit 25f805f (named in `doc/plan.rst`). Later RTL changes need a reason from a
+  report, a review finding or a failing test.
+- The flow library through global route, detailed route, fill, final database, GDS and the hand-off
+  views (`make views`), and `make signoff`, which runs the sign-off command whole and the project's
+  own checks and passes only on SIGNOFF PASS.
+- The project's own checks, each seen to fail once on a damaged input (`make own-checks-fault`):
+  utilization, SLVT share, clock slew and insertion delay, the four-state reset simulation and the
+  scan shift simulation.
+- A clean clone repeats the flow exactly up to the clock tree at a fixed thread count (runs r11 and
+  r12).
 
 Open:
 
-- Seven closed-loop reference tests are strict expected failures: window-edge bias with a
-  fractional loop delay, traffic that stops short of Nyquist, the observation clock offset
-  (R5-1, R5-2, R3-2).
-- Mutants do not run yet. Every bench run passes on the RTL, but the sign-off command's mutant check
-  first simulates the RTL as Yosys reads it (read_slang, written back), and there the five
-  adaptation runs fail. The difference was traced to `solver_loader`: its Yosys netlist passes the
-  solver's unit testbench in Icarus and fails it in Verilator, while the RTL passes in both. The
-  construct is not found yet. Coverage is not run.
-- The mean-over-bins refit corrects narrowband traffic only partly (R4-2), and a periodic test tone
-  can align a capture pair a tone period off (R6-1).
-- The clock tree, routing, GDS, the whole sign-off run, the RC fit and stage margins, hold buffers
-  per macro group and IR drop come with the first full run.
-- The design is about twice the planned 50,000 instances; TAPS moves it by only 3% per tap (run r05),
-  so TAPS stays at the planned 3 and the estimate in the specification is corrected.
+- No whole `signoff run` and no detailed-routing result is recorded yet, so extracted timing in
+  both modes, IR drop (DR-9), DRC, LVS, power and the equivalence and gate-level checks are open,
+  and `signoff/pending` has no rows yet.
+- Timing: the functional paths that miss at global route are the correlator's bank-select fan-out
+  and the solver's operand read (r13). The register tree of `clk` is nine buffers deep with about
+  240 ps of spread, which costs about 9,300 hold delay cells (FP-3).
+- Requirements 5 and 6 (RC fit and stage margins) have their scripts but no routed result yet.
+- The clock trees keep the SRAMs on the tree builder's macro branch, since hanging them on the
+  register tree needed seven times the hold buffers (run r10).
+- Algorithm findings without a fix: narrowband traffic is corrected only partly (R4-2, R5-2), a
+  periodic test tone can align a capture pair a tone period off (R6-1), the observation clock must
+  be frequency-locked (S2-4, R3-2), and a gain error with a residual delay near half a sample is
+  corrected poorly (R4-1, R5-1). Seven closed-loop reference tests are strict expected failures.
+- The design is about twice the planned 50,000 instances; TAPS moves it by only 3% per tap (run
+  r05), so TAPS stays at the planned 3 and the estimate in the specification is corrected.
 
 ## Running it
 
 Tools the project needs: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS
-counts as signed off), OpenROAD and the OpenROAD flow scripts' ASAP7 platform in `$FLOW_HOME`, Yosys,
-Verilator, Icarus Verilog, Python 3 with numpy and pytest.
+counts as signed off), OpenROAD and the OpenROAD flow scripts' ASAP7 platform in `$FLOW_HOME`,
+KLayout with its Python module, Yosys, Verilator, Icarus Verilog, Python 3 with numpy and pytest.
 
 ```
-make test          # what CI runs: sign-off bench, reference tests, unit benches, flow through placement and its checks
+make test          # what CI runs: sign-off bench with coverage and mutants, reference tests, unit benches, flow through placement and its checks
 make model-vectors # regenerate the bench's expected results (after an RTL timing change)
-make place         # synthesis, floorplan and placement into build/flow
+make gds           # synthesis through detailed route, final database and GDS into build/flow
+make views         # hand-off views into build/views
+make signoff       # everything above, the whole sign-off run and the project's own checks
 ```
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
@@ -93,7 +111,7 @@ make place         # synthesis, floorplan and placement into build/flow
 | `tests/` | unit benches, reference tests, generated bench vectors in `tests/cases/` |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | the flow library (`flow/lib/`) and this block's files (`flow/precorrector/`) |
-| `scripts/` | technology set-up and the floorplan and scan check |
+| `scripts/` | technology set-up and the project's own checks of the layout |
 | `signoff/` | sign-off configuration, the locked limits and pending rows |
 | `doc/` | specification, interface, integration notes, design review, verification plan |
 | `runs/` | run table, run records and the layout picture |
