@@ -7,7 +7,6 @@ set_propagated_clock [all_clocks]
 source $block_dir/route.tcl
 
 # DETAILED ROUTE
-detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt \
-    -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers end] \
-    -droute_end_iter $route_end_iteration -verbose 1
+# The layers come from set_routing_layers, which load_stage has run.
+detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 save_stage route
