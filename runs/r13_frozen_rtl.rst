@@ -75,3 +75,28 @@ Hold delay cells in front of the macros, per macro group (DR-8):
    u_fft            fakeram7_64x28       7
    u_solver         fakeram_256x64       73
    total                                 1559
+
+Detailed route
+--------------
+
+The first start stopped at once, since this tool version refuses the router's own layer options
+(DRT-0509); the layers now come from ``set_routing_layers`` alone.
+The second start, on 12 threads, used 32 GB at 20% of the first pass and then stopped:
+
+.. code-block:: text
+
+   Failed to find a path between pin u_capture.u_bank1_high.u_macro/wdata_in[17] and source aps:
+   ( 616 397 3 ) (Idx) / ( 283290 159900 ) (coords)
+   [ERROR DRT-0255] Maze Route cannot find path of net u_capture.u_bank0_high.wdata_q\[17\] in
+   worker of routeBox ( 279300 159600 ) ( 283290 163590 ).
+
+The register file is mirrored, so its M4 pins face east into the channel at x = 282.9 um.
+A core M5 strap of VSS stood at x = 284.94 um, 2 um from that edge, with a via stack down to the M2
+rails at every row, and the pins had too little room to leave on M3 and M4 between it and the
+macro.
+The power grid now keeps core straps 5 um clear of every macro edge (commit c3e787e);
+a floorplan with it has no core strap between the register file's pins and the first row, and
+run r14 takes the design through again with it.
+
+Not reached in this run: detailed routing, fill, GDS, extraction, the RC fit and its comparison,
+the stage margins after global route, IR drop, DRC, LVS and the whole sign-off run.

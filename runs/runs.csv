@@ -11,4 +11,4 @@ r09,full RTL (clean checkout),cts,-0.0,-0.0,4.6,,,14056.1,127011,305.21 x 203.58
 r10,full RTL (clean checkout),cts,-0.9,-0.9,-9.5,,,14056.1,127103,305.21 x 203.58,r10_macro_clocks.rst
 r11,full RTL (loader fix),groute (stopped in hold repair),-80.2,-80.2,-81.6,0,,14074.0,127573,305.21 x 203.58,r11_first_route.rst
 r12,full RTL (loader fix; clean clone of e88610f),groute (stopped; superseded by r13),,,,,,14074.0,127573,305.21 x 203.58,r12_clean_clone.rst
-r13,frozen RTL (clean clone of 25f805f),groute,-53.8,-2373.8,-10.2,0,,14235.6,129035,305.21 x 203.58,r13_frozen_rtl.rst
+r13,frozen RTL (clean clone of 25f805f),route (stopped: DRT-0255 at a macro pin),-53.8,-2373.8,-10.2,0,,14235.6,129035,305.21 x 203.58,r13_frozen_rtl.rst
