@@ -487,3 +487,11 @@ Findings of the runs that took the full RTL past placement (records r11 to r13).
      - The loader writes each bank's tags through constant slices.
      - sign-off mutant check
      - fixed
+   * - FP-6
+     - Detailed routing found no path to a capture register file's M4 pin: a core M5 strap 2 um
+       from the mirrored macro's pin edge, with via stacks to the M2 rails at every row, walled the
+       pins in (DRT-0255).
+     - serious
+     - The macro grid's halo keeps core straps 5 um clear of every macro edge.
+     - detailed route of run r14
+     - fixed in the grid, not yet routed

@@ -69,13 +69,20 @@ Closed:
 
 Open:
 
-- No whole `signoff run` and no detailed-routing result is recorded yet, so extracted timing in
-  both modes, IR drop (DR-9), DRC, LVS, power and the equivalence and gate-level checks are open,
-  and `signoff/pending` has no rows yet.
+- Detailed routing of r13 stopped on a capture register file pin that a core power strap had
+  walled in (DRT-0255, FP-6). The power grid now keeps core straps 5 um clear of the macros; run
+  r14 with that change was started and has not reached detailed routing.
+- So no GDS and no whole `signoff run` exist yet: extracted timing in both modes, IR drop (DR-9),
+  DRC, LVS, power, the equivalence and gate-level checks, the hand-off views and the own checks on
+  the final layout are open, and `signoff/pending` has no rows yet.
 - Timing: the functional paths that miss at global route are the correlator's bank-select fan-out
   and the solver's operand read (r13). The register tree of `clk` is nine buffers deep with about
   240 ps of spread, which costs about 9,300 hold delay cells (FP-3).
-- Requirements 5 and 6 (RC fit and stage margins) have their scripts but no routed result yet.
+- Requirements 5 and 6: the RC fit and its comparison need an extracted layout, which no run has
+  yet. The stage margins are written (140 ps at placement, 70 ps after the tree, from the losses
+  measured from r13's placement to its clock tree and global route over the 1,000 worst endpoints),
+  but the flow does not yet repair to them, and the loss from global route to extraction is not
+  measured.
 - The clock trees keep the SRAMs on the tree builder's macro branch, since hanging them on the
   register tree needed seven times the hold buffers (run r10).
 - Algorithm findings without a fix: narrowband traffic is corrected only partly (R4-2, R5-2), a
