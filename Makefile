@@ -37,6 +37,9 @@ ci: check-place early check-floorplan check-floorplan-fault
 # PROJECT CHECKS OF THE LAYOUT
 include scripts/checks.mk
 
+# EXTRACTION, RC FIT AND STAGE MARGINS
+include scripts/rc.mk
+
 # SIGN-OFF
 # Builds every result from the sources, runs the sign-off command whole and the project's own checks,
 # and fails where any of them fails. Only SIGNOFF PASS passes, so an open item on the pending list

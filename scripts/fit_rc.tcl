@@ -1,0 +1,111 @@
+source flow/lib/open.tcl
+set ::clock_tree_built 1
+read_db $::env(IN_ODB)
+read_constraints
+set_propagated_clock [all_clocks]
+set_parasitics
+
+# Total wire capacitance in fF under the estimate last made.
+proc wire_capacitance {} {
+    set scene [sta::cmd_scene]
+    set total 0.0
+    foreach net [get_nets *] {
+        set total [expr {$total + 1e15 * [sta::Net_wire_capacitance $net $scene max]}]
+    }
+    return $total
+}
+
+proc sum {table key} {
+    return [expr {[dict exists $table $key] ? [dict get $table $key] : 0.0}]
+}
+
+# EXTRACTION BY LAYER
+set routed [dict create]
+set capacitance [dict create]
+set resistance [dict create]
+set shapes [dict create]
+set class_capacitance [dict create]
+set class_resistance [dict create]
+set file [open $::env(RC_LAYERS)]
+gets $file
+while {[gets $file line] >= 0} {
+    lassign $line class layer count microns femtofarads ohms
+    dict set routed $layer [expr {[sum $routed $layer] + $microns}]
+    dict set capacitance $layer [expr {[sum $capacitance $layer] + $femtofarads}]
+    dict set resistance $layer [expr {[sum $resistance $layer] + $ohms}]
+    dict set shapes $layer [expr {[sum $shapes $layer] + $count}]
+    dict set class_capacitance $class [expr {[sum $class_capacitance $class] + $femtofarads}]
+    if {[string match M* $layer]} {
+        dict set class_resistance $class [expr {[sum $class_resistance $class] + $ohms}]
+    }
+}
+close $file
+
+# LENGTH SEEN BY EACH ESTIMATE
+# With 1 fF/um on every wire, the placement estimate's wire capacitance is its Steiner length in um. It
+# comes first, since a later placement estimate would keep the nets' values from the guides.
+set_wire_rc -resistance 1.0 -capacitance 1.0
+estimate_parasitics -placement
+set steiner [dict create]
+set scene [sta::cmd_scene]
+foreach net [get_nets *] {
+    set class [expr {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK" ? "clock" : "signal"}]
+    dict set steiner $class [expr {[sum $steiner $class] + 1e15 * [sta::Net_wire_capacitance $net $scene max]}]
+}
+dict set steiner all [expr {[sum $steiner signal] + [sum $steiner clock]}]
+dict set class_capacitance all [expr {[sum $class_capacitance signal] + [sum $class_capacitance clock]}]
+dict set class_resistance all [expr {[sum $class_resistance signal] + [sum $class_resistance clock]}]
+
+# Each layer in turn gets 1 fF/um and the others none, so the estimate's total wire capacitance is its
+# length on that layer in um. The guides differ from the routed wires in length and layer, and the fit
+# is taken against the lengths that the estimate itself multiplies.
+set layers {M1 M2 M3 M4 M5 M6 M7}
+set guide [dict create]
+foreach layer $layers {
+    foreach other $layers {
+        set_layer_rc -layer $other -capacitance [expr {$other eq $layer ? 1.0 : 0.0}]
+    }
+    estimate_parasitics -global_routing
+    dict set guide $layer [wire_capacitance]
+}
+
+# FIT
+# Resistance in kohm per um and per cut, capacitance in fF per um, as the libraries' units. The wire
+# figures carry the wires' own resistance, since both estimates add the vias from the via figures. The
+# placement estimate gives the signal figures to every net but the clock tree's inner nets, so they are
+# fitted over all nets. The clock figures serve those inner nets and the clock tree builder.
+set lines {}
+set report {}
+foreach layer $layers {
+    set length [sum $guide $layer]
+    if {$length < 1.0 || [sum $capacitance $layer] == 0.0} {
+        lappend report [format "%-4s %12.1f %12.1f %12.2f  not fitted" $layer [sum $routed $layer] $length [sum $capacitance $layer]]
+        continue
+    }
+    set unit_r [expr {[sum $resistance $layer] / $length / 1000.0}]
+    set unit_c [expr {[sum $capacitance $layer] / $length}]
+    lappend lines [format "set_layer_rc -layer %s -resistance %.5e -capacitance %.5e" $layer $unit_r $unit_c]
+    lappend report [format "%-4s %12.1f %12.1f %12.2f %12.5f %12.5f" $layer [sum $routed $layer] $length \
+        [sum $capacitance $layer] $unit_r $unit_c]
+}
+foreach {class basis} {signal all clock clock} {
+    set length [dict get $steiner $basis]
+    set unit_r [expr {[sum $class_resistance $basis] / $length / 1000.0}]
+    set unit_c [expr {[sum $class_capacitance $basis] / $length}]
+    lappend lines [format "set_wire_rc -%s -resistance %.5e -capacitance %.5e" $class $unit_r $unit_c]
+    lappend report [format "%-6s %10s %12.1f %12.2f %12.5f %12.5f" $class {} $length [sum $class_capacitance $basis] $unit_r $unit_c]
+}
+foreach cut [lsort -dictionary [dict keys $shapes V*]] {
+    if {[sum $resistance $cut] == 0.0} continue
+    set unit_r [expr {[sum $resistance $cut] / [sum $shapes $cut] / 1000.0}]
+    lappend lines [format "set_layer_rc -via %s -resistance %.5e" $cut $unit_r]
+    lappend report [format "%-4s %12d %12s %12s %12.5f" $cut [expr {int([sum $shapes $cut])}] {} {} $unit_r]
+}
+
+puts [format "%-4s %12s %12s %12s %12s %12s" layer routed_um estimate_um extract_ff r_kohm_um c_ff_um]
+puts [join $report \n]
+
+set file [open $::env(OUT_FILE) w]
+puts $file "# Generated by scripts/fit_rc.tcl (make rc-fit) from the extraction of the routed block. Do not edit."
+puts $file [join $lines \n]
+close $file
