@@ -1,5 +1,3 @@
-# Included after flow/lib/flow.mk, whose stage databases it reads.
-
 SPEF_SS    = $(FLOW_DIR)/final/$(DESIGN)_ss.spef
 SPEF_FILES = $(SPEF_SS) $(FLOW_DIR)/final/$(DESIGN)_ff.spef
 RC_LAYERS  = $(FLOW_DIR)/final/rc_layers.txt
