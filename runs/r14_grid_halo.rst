@@ -12,7 +12,7 @@ Placement and the clock tree gave r13's figures again (placed WNS +2.2 ps, 116,2
 after the tree +4.6 ps setup, +0.5 ps hold, 127,695 instances), since the grid change leaves the
 rows and placement blockages as they were.
 
-Global routing finished without overflow in about half of r13's time.
+Global routing finished without overflow.
 Setup repair started from -147.0 ps on 408 endpoints (r13: -141.1 ps on 348) and was still at
--98.1 ps, on the correlator's counts, when the session ended.
+-98.1 ps, on the correlator's counts, when we stopped the run to land the work.
 The run did not reach hold repair or detailed routing, so the routing fix is not yet shown.
