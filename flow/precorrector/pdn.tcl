@@ -32,10 +32,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
 # The SRAM supply pins are M4 stripes. M5 straps over each macro join them to the M8 straps.
-# The halo keeps the core grid's M5 straps, and their via stacks down to the M2 rails, 5 um clear
-# of every macro edge. A strap 2 um from a register file's pin edge walled in its M4 pins, and
-# detailed routing found no path to one of them (DRT-0255, run r13).
-define_pdn_grid -name macros -macro -cells $macro_masters -halo {5 5 5 5} -grid_over_boundary
+define_pdn_grid -name macros -macro -cells $macro_masters -halo {1 1 1 1} -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width 0.312 -pitch 4.0 -spacing 1.688 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M8}
