@@ -492,6 +492,8 @@ Findings of the runs that took the full RTL past placement (records r11 to r13).
        from the mirrored macro's pin edge, with via stacks to the M2 rails at every row, walled the
        pins in (DRT-0255).
      - serious
-     - The macro grid's halo keeps core straps 5 um clear of every macro edge.
-     - detailed route of run r14
-     - fixed in the grid, not yet routed
+     - Not fixed. A 5 um halo on the macro grid kept core straps clear of every macro edge, but left
+       VDD rails in the channels without a strap (PSM-0069 in the placed-design check), and was
+       taken back. The halo is needed on the pin edges only, with straps kept in every channel.
+     - detailed route; ``make check-place``
+     - open

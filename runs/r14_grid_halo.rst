@@ -16,3 +16,18 @@ Global routing finished without overflow.
 Setup repair started from -147.0 ps on 408 endpoints (r13: -141.1 ps on 348) and was still at
 -98.1 ps, on the correlator's counts, when we stopped the run to land the work.
 The run did not reach hold repair or detailed routing, so the routing fix is not yet shown.
+
+The same change failed the placed-design check of a clean CI run afterwards:
+
+.. code-block:: text
+
+   check-place: constraints/func.sdc
+   PASS constraints: check_setup is clean
+   PASS placement: legal
+   FAIL supply VDD: PSM-0069
+   PASS supply VSS: every supply pin is connected
+
+With the straps kept 5 um from every macro edge, some VDD rails in the channels between macros
+have no strap left to reach the grid.
+We took the grid change back; r14 ran without ``check-place``, which is how it got as far as global
+route.

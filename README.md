@@ -70,8 +70,9 @@ Closed:
 Open:
 
 - Detailed routing of r13 stopped on a capture register file pin that a core power strap had
-  walled in (DRT-0255, FP-6). The power grid now keeps core straps 5 um clear of the macros; run
-  r14 with that change was started and has not reached detailed routing.
+  walled in (DRT-0255, FP-6). Keeping core straps 5 um clear of every macro (run r14) left VDD
+  rails in the channels without a strap and was taken back; the halo is needed on the pin edges
+  only.
 - So no GDS and no whole `signoff run` exist yet: extracted timing in both modes, IR drop (DR-9),
   DRC, LVS, power, the equivalence and gate-level checks, the hand-off views and the own checks on
   the final layout are open, and `signoff/pending` has no rows yet.
