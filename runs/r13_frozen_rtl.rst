@@ -94,9 +94,9 @@ The register file is mirrored, so its M4 pins face east into the channel at x = 
 A core M5 strap of VSS stood at x = 284.94 um, 2 um from that edge, with a via stack down to the M2
 rails at every row, and the pins had too little room to leave on M3 and M4 between it and the
 macro.
-The power grid now keeps core straps 5 um clear of every macro edge (commit c3e787e);
-a floorplan with it has no core strap between the register file's pins and the first row, and
-run r14 takes the design through again with it.
+A grid that keeps core straps 5 um clear of every macro edge (commit c3e787e) freed the pin edge
+but left VDD rails without a strap, and was taken back (run r14). The fix still to make is a halo
+on the pin edges only.
 
 Not reached in this run: detailed routing, fill, GDS, extraction, the RC fit and its comparison,
 the stage margins after global route, IR drop, DRC, LVS and the whole sign-off run.
