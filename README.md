@@ -58,9 +58,10 @@ Closed:
   the top-level testbench of ten runs, which passes with coverage and mutants in CI.
 - RTL freeze at commit 25f805f (named in `doc/plan.rst`). Later RTL changes need a reason from a
   report, a review finding or a failing test.
-- The flow library through global route, detailed route, fill, final database, GDS and the hand-off
-  views (`make views`), and `make signoff`, which runs the sign-off command whole and the project's
-  own checks and passes only on SIGNOFF PASS.
+- The flow library through global route, run on the frozen RTL. The stages after it (detailed
+  route, fill, final database, GDS, the hand-off views of `make views`) and `make signoff`, which
+  runs the sign-off command whole with the project's own checks and passes only on SIGNOFF PASS,
+  are written but no run has completed them yet.
 - The project's own checks, each seen to fail once on a damaged input (`make own-checks-fault`):
   utilization, SLVT share, clock slew and insertion delay, the four-state reset simulation and the
   scan shift simulation.
