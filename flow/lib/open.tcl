@@ -95,9 +95,36 @@ proc macro_height {inst} {
     return [um [[$inst getMaster] getHeight]]
 }
 
-# Places a macro by the lower-left corner of its outline.
+# Places a macro by the lower-left corner of its outline, then moves it down and left by less than a
+# track pitch so that its signal pins stand on their layers' tracks. A macro whose pins lie between
+# tracks leaves the detailed router no way out of them (DRT-0418, then DRT-0255). Moving down and left
+# keeps a macro that is flush with the core's north or east edge inside the core.
 proc place_macro_at {inst x y orient} {
     $inst setOrient $orient
     $inst setLocation [dbu $x] [dbu $y]
+    set shift_x 0
+    set shift_y 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        set box [$iterm getBBox]
+        set layer {}
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] { set layer [$shape getTechLayer] }
+        }
+        if {$layer eq {} || $layer eq "NULL"} continue
+        set grid [[block] findTrackGrid $layer]
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+            set tracks [$grid getGridY]
+            set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        } else {
+            set tracks [$grid getGridX]
+            set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+        set step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+        set shift [expr {($centre - [lindex $tracks 0]) % $step}]
+        if {[$layer getDirection] eq "HORIZONTAL"} { set shift_y $shift } else { set shift_x $shift }
+        break
+    }
+    $inst setLocation [expr {[dbu $x] - $shift_x}] [expr {[dbu $y] - $shift_y}]
     $inst setPlacementStatus FIRM
 }
