@@ -488,12 +488,24 @@ Findings of the runs that took the full RTL past placement (records r11 to r13).
      - sign-off mutant check
      - fixed
    * - FP-6
-     - Detailed routing found no path to a capture register file's M4 pin: a core M5 strap 2 um
-       from the mirrored macro's pin edge, with via stacks to the M2 rails at every row, walled the
-       pins in (DRT-0255).
+     - Detailed routing found no path out of 17 macro pins, on both capture register files that
+       face the capture channel and on both spectra memories (DRT-0255). Those macros stood 6, 12
+       or 34 nm off the M4 track grid, so their pins lay between tracks (DRT-0418 on 416 pins).
+       A core M5 strap 2 um from one pin edge was first taken for the cause; a 5 um halo on the
+       macro grid that kept core straps off every macro edge left VDD rails in the channels without
+       a strap (PSM-0069) and was taken back (run r14).
      - serious
-     - Not fixed. A 5 um halo on the macro grid kept core straps clear of every macro edge, but left
-       VDD rails in the channels without a strap (PSM-0069 in the placed-design check), and was
-       taken back. The halo is needed on the pin edges only, with straps kept in every channel.
-     - detailed route; ``make check-place``
-     - open
+     - The macro placement moves each macro down or left by less than a track pitch so that its
+       signal pins stand on their layer's tracks; the floorplan check fails on a macro pin off its
+       tracks (2,096 of 5,482 pins on run r13's placed design, none after the fix).
+     - floorplan check (``macros:pin_tracks``, and its damaged copy); detailed route of run r15
+     - fixed in the floorplan; routing to be seen in run r15
+   * - FP-7
+     - The power grid's M5-to-M8 via stacks put the V6 cuts 34 nm apart, under the kit's V6
+       spacing rule of 45 nm (V6.S.1-2-3 in the kit's KLayout deck), at every crossing of an M5
+       and an M8 strap.
+     - serious
+     - The stacks of the core and macro grids take a cut pitch of 80 nm (cut spacing 48 nm on V5,
+       V6 and V7), read back from the floorplan database.
+     - floorplan database of run r15; sign-off DRC of run r15
+     - fixed in the grid; DRC to be seen in run r15

@@ -198,6 +198,37 @@ foreach inst $macros {
 }
 verdict macros:legal [expr {![llength $bad]}] "[llength $bad] outside the core or overlapping [lrange $bad 0 3]"
 
+# Every signal pin of a macro stands on a track of its layer, or the detailed router cannot leave it.
+set off_track {}
+set pins 0
+foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        set layer {}
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] { set layer [$shape getTechLayer] }
+        }
+        if {$layer eq {} || $layer eq "NULL"} {
+            lappend off_track "[$iterm getName] (no pin shape)"
+            continue
+        }
+        incr pins
+        set box [$iterm getBBox]
+        set grid [[block] findTrackGrid $layer]
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+            set tracks [$grid getGridY]
+            set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        } else {
+            set tracks [$grid getGridX]
+            set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+        set step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+        if {($centre - [lindex $tracks 0]) % $step != 0} { lappend off_track "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    }
+}
+verdict macros:pin_tracks [expr {$pins > 0 && ![llength $off_track]}] \
+    "$pins macro signal pins, [llength $off_track] off their layer's tracks [lrange $off_track 0 2]"
+
 # Each gap from a macro edge to the core edge or to the next macro along that axis is zero or leaves
 # MIN_ROW_GAP of rows after the row halos, and the pin edge always faces rows.
 proc edge_gap {inst direction} {

@@ -1,5 +1,7 @@
 include = "signoff/precorrector.limits.toml"
 design = "design.json"
+# A flat block of about 130,000 instances: every sign-off tool gets four times its usual time.
+patience = 4
 
 [files]
 synth = "build/flow/synth/precorrector.v"

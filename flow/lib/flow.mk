@@ -192,6 +192,7 @@ check-floorplan-fault: $(PLACE_DB)
 	    > $(FLOW_DIR)/fault/check.log 2>&1
 	grep -q "^FAIL settings:utilization" $(FLOW_DIR)/fault/check.log
 	grep -q "^FAIL macros:orientation" $(FLOW_DIR)/fault/check.log
+	grep -q "^FAIL macros:pin_tracks" $(FLOW_DIR)/fault/check.log
 	grep -q "^FAIL keepout:rows" $(FLOW_DIR)/fault/check.log
 	@echo "check-floorplan-fault: the damaged copy failed as expected"
 
