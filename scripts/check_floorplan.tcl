@@ -259,12 +259,15 @@ proc edge_gap {inst direction} {
     }
     return [list $gap [expr {$gap - $halos * $::env(MACRO_ROW_HALO)}]]
 }
+# A macro moved onto its pins' tracks can stand a few nm off the edge it is flush with, and a gap
+# under one row holds no row.
+set flush_gap [um [[[lindex [[block] getRows] 0] getSite] getHeight]]
 set slivers {}
 set blind {}
 foreach inst $macros {
     foreach direction {west east south north} {
         lassign [edge_gap $inst $direction] gap rows
-        if {$gap > 1e-3 && $rows < $::env(MIN_ROW_GAP) - 1e-3} { lappend slivers "[$inst getName] $direction [format %.2f $rows]" }
+        if {$gap > $flush_gap && $rows < $::env(MIN_ROW_GAP) - 1e-3} { lappend slivers "[$inst getName] $direction [format %.2f $rows]" }
     }
     set pin_side [expr {[$inst getOrient] eq "MY" ? "east" : "west"}]
     if {[lindex [edge_gap $inst $pin_side] 1] < $::env(MIN_ROW_GAP) - 1e-3} { lappend blind [$inst getName] }

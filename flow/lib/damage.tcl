@@ -8,7 +8,9 @@ $history setPlacementStatus PLACED
 $history setOrient R180
 set register_file [lindex [find_macros fakeregfile_64x64] 0]
 lassign [$register_file getLocation] x y
+$register_file setPlacementStatus PLACED
 $register_file setLocation $x [expr {$y + [dbu 0.006]}]
+$register_file setPlacementStatus FIRM
 set keepout [[lindex [[block] getBlockages] 0] getBBox]
 set row [lindex [[block] getRows] 0]
 odb::dbRow_create [block] damage_row [$row getSite] [$keepout xMin] [$keepout yMin] R0 HORIZONTAL 10 [[$row getSite] getWidth]
