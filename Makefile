@@ -8,7 +8,7 @@ CHECK_SDC  = constraints/func.sdc constraints/shift.sdc
 UNITS      = u_filter u_capture u_fft u_accumulator u_solver u_refit u_control u_apb \
              u_core_reset u_obs_reset u_apb_reset
 
-.PHONY: all synth floorplan place cts groute route final gds views check-place check-floorplan check-floorplan-fault synth-units picture clean-flow
+.PHONY: all synth floorplan place cts groute route eco final gds views check-place check-floorplan check-floorplan-fault synth-units picture clean-flow
 all: place
 
 # PHYSICAL FLOW
@@ -20,6 +20,7 @@ place: $(PLACE_DB)
 cts: $(CTS_DB)
 groute: $(GROUTE_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 views: $(VIEW_FILES)
@@ -43,13 +44,14 @@ include scripts/rc.mk
 # SIGN-OFF
 # Builds every result from the sources, runs the sign-off command whole and the project's own checks,
 # and fails where any of them fails. Only SIGNOFF PASS passes, so an open item on the pending list
-# fails too. The sign-off verdict is in build/signoff/precorrector/.
+# fails too. The sign-off verdict is in build/signoff/precorrector/. SIGNOFF_FLAGS=--record writes the
+# run's main figures into runs/signoff.csv, for a later run to be held to.
 .PHONY: signoff
 SIGNOFF_CHECKS = own-checks check-rc check-margins
 signoff: $(FINAL_GDS) views
 	@status=0; \
 	mkdir -p build/signoff; \
-	signoff run signoff/precorrector.toml -j $(THREADS) --out build/signoff/precorrector \
+	signoff run signoff/precorrector.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/precorrector \
 	    | tee build/signoff/precorrector.log || status=1; \
 	tail -1 build/signoff/precorrector.log | grep -q "^SIGNOFF PASS" || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \

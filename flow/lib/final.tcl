@@ -6,8 +6,14 @@ set_propagated_clock [all_clocks]
 
 # FILL
 # Only the plain fillers go in after routing. They carry nothing but the rails, where decap cells
-# could break spacing to the wires beside them.
-filler_placement [lsearch -all -inline $::fill_cells FILLER*]
+# could break spacing to the wires beside them. Each Vt flavour needs its own fillers (DPL-0050).
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[string match FILLER* [$master getName]]} { lappend fillers [$master getName] }
+    }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
