@@ -18,7 +18,7 @@ read_spef $::env(SPEF)
 set_drive 0 [all_inputs]
 
 # VIEWS
-write_timing_model -corner $corner $out/$::env(DESIGN)_$corner.lib
+write_timing_model $out/$::env(DESIGN)_$corner.lib
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN).lef
     write_sdc -no_timestamp $out/$::env(DESIGN).sdc
