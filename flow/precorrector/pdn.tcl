@@ -27,9 +27,10 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $m9_pitch -spacin
     -offset [strap_offset $core_x0 $m9_pitch] -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# pdngen's own via arrays from M5 to M8 put the V6 cuts 34 nm apart, under the rules' 45 nm: the stacks
-# take a cut pitch of 80 nm.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08}
+# pdngen's own via arrays from M5 to M8 put the V6 cuts 34 nm apart, under the rules' 45 nm, so the
+# stacks take a cut pitch of 80 nm. Seven rows keep each M6 landing under M6's widest shape of 640 nm,
+# where a landing the height of an M8 strap broke it.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
@@ -37,6 +38,6 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name macros -macro -cells $macro_masters -halo {1 1 1 1} -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width 0.312 -pitch 4.0 -spacing 1.688 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.08 0.08} -max_rows 7
 
 pdngen
