@@ -133,7 +133,8 @@ puts [format "%-6s %12s %12s %8s" layer extract_ff estimate_ff diff_%]
 foreach layer [lsort -dictionary [lsort -unique [concat $layers [dict keys $extracted]]]] {
     set extract [expr {[dict exists $extracted $layer] ? [dict get $extracted $layer] : 0.0}]
     set estimate [expr {[dict exists $estimated $layer] ? [dict get $estimated $layer] : 0.0}]
-    if {$extract < 0.01 && $estimate < 0.01} continue
+    # A layer with under 1 fF in both, such as M1 under a lowest signal layer of M2, carries no wire.
+    if {$extract < 1.0 && $estimate < 1.0} continue
     set percent [expr {$extract > 0.0 ? 100.0 * ($estimate - $extract) / $extract : 100.0}]
     puts [format "%-6s %12.1f %12.1f %8.1f" $layer $extract $estimate $percent]
     lappend results [list capacitance:$layer [expr {abs($percent) <= 5.0}] [format "%.1f%% off the extraction" $percent]]

@@ -25,6 +25,10 @@ OPENROAD      = openroad -exit -no_init -threads $(THREADS)
 export FLOW_HOME THREADS BLOCK_DIR SDC_FILES UNITS
 export TECH_TCL = $(TECH)
 
+# The block's RC fit, once written, is read wherever parasitics are estimated, so it is an input of
+# every stage that reads the flow's library.
+RC_FIT_INPUT  = $(wildcard $(BLOCK_DIR)/rc_fit.tcl)
+
 # Hash a stage's input files and settings into its stamp. The stamp's date moves only when the
 # hash does, and each stage product depends on its stamp.
 define stamp
@@ -56,7 +60,7 @@ $(NETLIST): $(STAMPS)/synth.hash
 
 # FLOORPLAN
 FLOORPLAN_INPUTS = $(NETLIST) $(SDC_FILES) constraints/interfaces.sdc \
-    flow/lib/open.tcl flow/lib/floorplan.tcl flow/lib/scan.tcl \
+    flow/lib/open.tcl $(RC_FIT_INPUT) flow/lib/floorplan.tcl flow/lib/scan.tcl \
     $(addprefix $(BLOCK_DIR)/,floorplan.tcl macros.tcl pdn.tcl pins.tcl scan.tcl)
 FLOORPLAN_VARS = CORE_UTILIZATION ASPECT_RATIO CORE_WIDTH CORE_HEIGHT CORE_MARGIN KEEPOUT_WIDTH KEEPOUT_HEIGHT MACRO_ROW_HALO \
     ACC_CHANNEL NORTH_CHANNEL CAPTURE_CHANNEL MIN_ROW_GAP THREADS
@@ -69,7 +73,7 @@ $(FLOORPLAN_DB): $(STAMPS)/floorplan.hash
 	    || { tail -20 $(LOGS)/floorplan.log; exit 1; }
 
 # PLACEMENT
-PLACE_INPUTS = $(FLOORPLAN_DB) $(SDC_FILES) constraints/interfaces.sdc flow/lib/open.tcl flow/lib/place.tcl \
+PLACE_INPUTS = $(FLOORPLAN_DB) $(SDC_FILES) constraints/interfaces.sdc flow/lib/open.tcl $(RC_FIT_INPUT) flow/lib/place.tcl \
     flow/lib/report.tcl flow/lib/scan.tcl $(BLOCK_DIR)/pins.tcl $(BLOCK_DIR)/scan.tcl $(FLOW_DIR)/synth/synchronizers.txt
 PLACE_VARS = PLACE_DENSITY SCAN_CHAINS SCAN_MAX_LENGTH THREADS
 $(STAMPS)/place.hash: $(PLACE_INPUTS) FORCE
@@ -82,7 +86,7 @@ $(PLACE_DB): $(STAMPS)/place.hash
 	@cat $(@D)/place_summary.rpt $(@D)/place_units.rpt
 
 # CLOCK TREE
-CTS_INPUTS = $(PLACE_DB) $(SDC_FILES) constraints/interfaces.sdc flow/lib/open.tcl flow/lib/cts.tcl \
+CTS_INPUTS = $(PLACE_DB) $(SDC_FILES) constraints/interfaces.sdc flow/lib/open.tcl $(RC_FIT_INPUT) flow/lib/cts.tcl \
     flow/lib/report.tcl $(BLOCK_DIR)/clock.tcl
 $(STAMPS)/cts.hash: $(CTS_INPUTS) FORCE
 	$(call stamp,$(CTS_INPUTS),THREADS=$(THREADS))
@@ -94,7 +98,7 @@ $(CTS_DB): $(STAMPS)/cts.hash
 	@cat $(@D)/cts_summary.rpt $(@D)/cts_units.rpt
 
 # GLOBAL ROUTE
-GROUTE_INPUTS = $(CTS_DB) $(SDC_FILES) constraints/interfaces.sdc flow/lib/open.tcl flow/lib/groute.tcl \
+GROUTE_INPUTS = $(CTS_DB) $(SDC_FILES) constraints/interfaces.sdc flow/lib/open.tcl $(RC_FIT_INPUT) flow/lib/groute.tcl \
     flow/lib/report.tcl $(BLOCK_DIR)/route.tcl
 $(STAMPS)/groute.hash: $(GROUTE_INPUTS) FORCE
 	$(call stamp,$(GROUTE_INPUTS),THREADS=$(THREADS))
@@ -106,7 +110,7 @@ $(GROUTE_DB): $(STAMPS)/groute.hash
 	@cat $(@D)/groute_summary.rpt $(@D)/groute_units.rpt
 
 # DETAILED ROUTE
-ROUTE_INPUTS = $(GROUTE_DB) flow/lib/open.tcl flow/lib/droute.tcl $(BLOCK_DIR)/route.tcl
+ROUTE_INPUTS = $(GROUTE_DB) flow/lib/open.tcl $(RC_FIT_INPUT) flow/lib/droute.tcl $(BLOCK_DIR)/route.tcl
 $(STAMPS)/route.hash: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(ROUTE_INPUTS),ROUTE_THREADS=$(ROUTE_THREADS))
 
@@ -117,7 +121,7 @@ $(ROUTE_DB): $(STAMPS)/route.hash
 	@grep -E "Total wire length|Total number of vias|violation" $(LOGS)/route.log | tail -5
 
 # FINAL DATABASE, NETLIST AND GDS
-FINAL_INPUTS = $(ROUTE_DB) $(SDC_FILES) constraints/interfaces.sdc flow/lib/open.tcl flow/lib/final.tcl flow/lib/report.tcl
+FINAL_INPUTS = $(ROUTE_DB) $(SDC_FILES) constraints/interfaces.sdc flow/lib/open.tcl $(RC_FIT_INPUT) flow/lib/final.tcl flow/lib/report.tcl
 $(STAMPS)/final.hash: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_INPUTS),THREADS=$(THREADS))
 

@@ -50,6 +50,11 @@ proc read_constraints {} {
 
 proc set_parasitics {} {
     source $::rc_tcl
+    # The block's own fit to its last extraction replaces the kit's figures where it has them.
+    set fit $::env(BLOCK_DIR)/rc_fit.tcl
+    if {[file exists $fit]} {
+        source $fit
+    }
     # The kit gives M8 and M9 no resistance, which stops the grid analysis.
     set_layer_rc -layer M8 -resistance 0.01 -capacitance 0.1
     set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.1
