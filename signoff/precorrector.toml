@@ -22,6 +22,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pprot"]
+reason = "the registers are 32-bit words at word-aligned addresses, so the byte offset is not decoded, and every access is served at any protection level"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
