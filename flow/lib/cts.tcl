@@ -3,6 +3,7 @@ source flow/lib/report.tcl
 set block_dir $::env(BLOCK_DIR)
 load_stage $::env(IN_ODB)
 source $block_dir/clock.tcl
+source $block_dir/margins.tcl
 
 # CLOCK TREE
 clock_tree_synthesis -buf_list $clock_tree_buffers -root_buf $clock_root_buffer -sink_clustering_enable
@@ -15,7 +16,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 -verbose
 # The kit's delay cells serve hold repair only.
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin 10 -verbose

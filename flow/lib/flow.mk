@@ -74,7 +74,7 @@ $(FLOORPLAN_DB): $(STAMPS)/floorplan.hash
 
 # PLACEMENT
 PLACE_INPUTS = $(FLOORPLAN_DB) $(SDC_FILES) constraints/interfaces.sdc flow/lib/open.tcl $(RC_FIT_INPUT) flow/lib/place.tcl \
-    flow/lib/report.tcl flow/lib/scan.tcl $(BLOCK_DIR)/pins.tcl $(BLOCK_DIR)/scan.tcl $(FLOW_DIR)/synth/synchronizers.txt
+    flow/lib/report.tcl flow/lib/scan.tcl $(BLOCK_DIR)/pins.tcl $(BLOCK_DIR)/scan.tcl $(BLOCK_DIR)/margins.tcl $(FLOW_DIR)/synth/synchronizers.txt
 PLACE_VARS = PLACE_DENSITY SCAN_CHAINS SCAN_MAX_LENGTH THREADS
 $(STAMPS)/place.hash: $(PLACE_INPUTS) FORCE
 	$(call stamp,$(PLACE_INPUTS),$(foreach name,$(PLACE_VARS),$(name)=$($(name))))
@@ -87,7 +87,7 @@ $(PLACE_DB): $(STAMPS)/place.hash
 
 # CLOCK TREE
 CTS_INPUTS = $(PLACE_DB) $(SDC_FILES) constraints/interfaces.sdc flow/lib/open.tcl $(RC_FIT_INPUT) flow/lib/cts.tcl \
-    flow/lib/report.tcl $(BLOCK_DIR)/clock.tcl
+    flow/lib/report.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/margins.tcl
 $(STAMPS)/cts.hash: $(CTS_INPUTS) FORCE
 	$(call stamp,$(CTS_INPUTS),THREADS=$(THREADS))
 
@@ -99,7 +99,7 @@ $(CTS_DB): $(STAMPS)/cts.hash
 
 # GLOBAL ROUTE
 GROUTE_INPUTS = $(CTS_DB) $(SDC_FILES) constraints/interfaces.sdc flow/lib/open.tcl $(RC_FIT_INPUT) flow/lib/groute.tcl \
-    flow/lib/report.tcl $(BLOCK_DIR)/route.tcl
+    flow/lib/report.tcl $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/margins.tcl
 $(STAMPS)/groute.hash: $(GROUTE_INPUTS) FORCE
 	$(call stamp,$(GROUTE_INPUTS),THREADS=$(THREADS))
 

@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 load_stage $::env(IN_ODB)
 set_propagated_clock [all_clocks]
 source $block_dir/route.tcl
+source $block_dir/margins.tcl
 
 # GLOBAL ROUTE
 pin_access
@@ -23,7 +24,7 @@ detailed_placement -max_displacement {2000 400}
 global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $groute_setup_margin -repair_tns 100 -verbose
 # The kit's delay cells serve hold repair only.
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 # Each hold pass on global-route parasitics is slow, and the last endpoints gain little, so the

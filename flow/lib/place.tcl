@@ -3,6 +3,7 @@ source flow/lib/report.tcl
 set block_dir $::env(BLOCK_DIR)
 load_stage $::env(IN_ODB)
 source $block_dir/scan.tcl
+source $block_dir/margins.tcl
 
 # GLOBAL PLACEMENT
 global_placement -skip_io -density $::env(PLACE_DENSITY)
@@ -17,7 +18,7 @@ global_connect
 # REPAIR
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $place_setup_margin -repair_tns 100 -verbose
 
 # DETAILED PLACEMENT
 # Repair can drop a buffer deep in the keep-out, where no row lies within the default reach.
