@@ -79,14 +79,16 @@ First review of the plan
      - Macro clock arrival planned against the input registers, delay cells in the hold list,
        buffers counted per macro group.
      - clock-tree and global-route stage reports, per macro group
-     - measured: 1,313 at the clock tree of runs r11 and r12, 971 of them at the accumulator
-       macros (FP-3)
+     - measured on the routed run r15: 1,264 in front of the macros, 929 of them at the
+       accumulator macros (1,313 at the clock tree of runs r11 and r12); hold still misses by
+       11.2 ps at FF at the accumulator's write registers (FP-3)
    * - DR-9
      - Single-point bumps on the thin M9 read 2.7% of static drop.
      - serious
      - Each bump is a 16 um pad fed along the M9 straps under it, on a 50 um grid per rail.
-     - sign-off ``ir`` on the first routed run
-     - not run yet (not routed)
+     - sign-off ``ir`` on run r15
+     - miss: VDD within 2.5%, VSS 4.40% (30.8 mV) at the north edge, 47 um from the nearest VSS
+       bump row (FP-9)
    * - DR-10
      - The window starts at any sample, so window phase and DAC phase differ for three of four
        delays.
@@ -499,7 +501,7 @@ Findings of the runs that took the full RTL past placement (records r11 to r13).
        signal pins stand on their layer's tracks; the floorplan check fails on a macro pin off its
        tracks (2,096 of 5,482 pins on run r13's placed design, none after the fix).
      - floorplan check (``macros:pin_tracks``, and its damaged copy); detailed route of run r15
-     - fixed in the floorplan; routing to be seen in run r15
+     - fixed: run r15 routed with no DRT-0418 and no unreachable pin
    * - FP-7
      - The power grid's M5-to-M8 via stacks put the V6 cuts 34 nm apart, under the kit's V6
        spacing rule of 45 nm (V6.S.1-2-3 in the kit's KLayout deck), at every crossing of an M5
@@ -508,4 +510,43 @@ Findings of the runs that took the full RTL past placement (records r11 to r13).
      - The stacks of the core and macro grids take a cut pitch of 80 nm (cut spacing 48 nm on V5,
        V6 and V7), read back from the floorplan database.
      - floorplan database of run r15; sign-off DRC of run r15
-     - fixed in the grid; DRC to be seen in run r15
+     - fixed: no V6 spacing marker in the sign-off DRC of run r15
+   * - FP-8
+     - The lowest read-data pin of each upper accumulator memory lies on the edge it shares with
+       the memory below, whose M4 obstruction reaches that edge, so the wire onto the pin breaks
+       M4 spacing (3 markers in the router's and sign-off's routing checks).
+     - serious
+     - Not fixed. The stacked memories need a gap of a few M4 pitches between them.
+     - detailed route and sign-off ``routing`` of run r15
+     - open
+   * - FP-9
+     - Static drop on VSS reaches 4.40% at the north edge between the solution memory and the
+       seventh accumulator. The VSS bump rows end 47 um short of that edge, while a VDD row lies
+       22 um from it.
+     - serious
+     - Not fixed. The north channels need more VSS straps, or the bump plan a VSS row near the
+       north edge.
+     - sign-off ``ir`` of run r15
+     - open
+   * - FP-10
+     - The M6 landings of the power grid's M5-to-M8 via stacks stood 1.6 um tall, the height of an
+       M8 strap, against M6's widest shape of 640 nm (575 markers of M6.W.2).
+     - serious
+     - The stacks take at most seven cut rows, so each landing is 534 nm tall, read back from a
+       floorplan database. No routed run has this grid yet, and the fewer cuts add to the drop
+       of FP-9.
+     - sign-off DRC of run r15; the next routed run
+     - fixed in the grid, not yet run
+   * - FP-11
+     - At extraction the solver's operand select missed setup by 160.6 ps, where global route had
+       estimated -22.1 ps. Its select nets fan out to 40 multiplexers over long M2 and M3 wires,
+       and one branch alone takes 244 ps. The same underrated wires leave about 420 pins over the
+       320 ps slew limit, and 747 of the 1,000 worst endpoints differ from the estimate by more
+       than 15 ps (requirement 5).
+     - serious
+     - Not fixed. The RC fit of run r15 is now read wherever parasitics are estimated, and
+       placement, clock tree and global route repair to their written margins. Repair after
+       detailed routing on the extracted design was tried and stopped, since this OpenROAD
+       rebuilds changed nets from global routes that a routed database does not hold (RSZ-0074).
+     - sign-off ``slack`` and ``electrical`` of run r15; ``make check-rc``
+     - open
