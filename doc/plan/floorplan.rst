@@ -96,5 +96,29 @@ Margins
 Placement is judged at SS (0.63 V, 100 C) with ideal clocks, 5% derates early and late, 30 ps of
 setup uncertainty and the macros' 10% derate.
 The trial target for placed timing is a WNS no worse than -50 ps, which run r07 meets at -20.1 ps.
-The setup margins of placement, clock tree and global route, each covering the 95th-percentile
-endpoint slack loss to the next stage, are measured in the first full runs.
+The setup margins of placement, clock tree and global route each cover the 95th-percentile loss of
+setup slack to the next stage over the 1,000 worst endpoints (``make check-margins``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Loss to the next stage (ps)
+     - Run
+     - Margin (ps)
+   * - Placement
+     - 107.7 to the clock tree
+     - r13
+     - 140
+   * - Clock tree
+     - 66.7 to global route
+     - r13
+     - 70
+   * - Global route
+     - 53.8 to extraction (138.5 at most)
+     - r15
+     - 55
+
+The losses were measured with the kit's RC figures. The flow now estimates with the block's own
+fit, so the losses are measured again on the next routed run. Placement with its 140 ps margin
+cost 241 instances and 0.1% of area in a trial through the clock tree.

@@ -3,4 +3,4 @@
 # the 1,000 worst endpoints, as make check-margins measures it.
 set place_setup_margin 140
 set cts_setup_margin 70
-set groute_setup_margin 0
+set groute_setup_margin 55
