@@ -8,10 +8,13 @@ The final stage stopped at filler placement (DPL-0050, no SLVT fillers) and the 
 change only the final stage and the views), and ``make signoff THREADS=8 SIGNOFF_FLAGS=--record``
 went on from the routed database. The figures in ``runs/signoff.csv`` come from this run.
 
-While the run was in sign-off, two make calls on its build folder with other thread counts
-rebuilt its floorplan, placement and clock-tree databases. We rebuilt them at 8 threads; the
-clock-tree stage's input hash then equalled the one taken before global routing, so placement
-repeated bit for bit. Global route, detailed route and the final database were not touched.
+Two make calls on the run's build folder with other thread counts rebuilt its floorplan,
+placement and clock-tree databases after the clock tree had been read by global route. The
+first rebuild at 8 threads repeated placement bit for bit (the clock-tree stage's input hash
+equalled the one taken before global routing). A second one, on a loaded machine, did not, and
+we stopped it. So the placement and clock-tree databases left in the run folder are not those of
+the routed design, and only the losses from global route on are measured on this run. Global
+route, detailed route, the final database, GDS and sign-off were not touched.
 
 Flow
 ----
@@ -101,6 +104,22 @@ Requirement 5
 the same extraction, every layer's capacitance agrees within 0.1%, as it must on the run the fit
 comes from. Setup slack does not: 747 of the 1,000 worst endpoints differ by more than 15 ps,
 1.8 ps on average, 129.4 ps at most (the solver endpoint above).
+
+Requirement 6 and own checks
+----------------------------
+
+The loss of setup slack from global route to extraction is 53.8 ps at the 95th percentile over
+the 1,000 worst endpoints (138.5 ps at most), so the global-route margin is now 55 ps.
+
+.. code-block:: text
+
+   boundary        endpoints   all_p95_ps worst_p95_ps worst_max_ps  margin_ps
+   groute-final        35623         26.7         53.8        138.5       55.0
+
+The project's own checks pass on the final database and netlist: utilization 57.20% (limit 70%),
+SLVT 0.67% of cells, clock slew and insertion read at SS and FF in both modes (the SDC sets no
+clock slew limit), the four-state reset simulation, and the scan shift simulation of all 30
+chains of the routed netlist.
 
 Not run
 -------

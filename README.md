@@ -12,40 +12,46 @@ It is hardened flat, with 18 SRAM macros, and is the first block built with our 
 
 ![Routed design](runs/layout.png)
 
-The picture is the frozen RTL after global routing (run r13 in `runs/runs.csv`): the accumulator
-columns along the south edge, the spectra, solution, FFT and twiddle memories in the north row, the
-capture register files as two facing pairs on the east side above the PLL keep-out (hatched,
-south-east), the filter and APB logic to the west. Grey cells are buffers and hold delay cells
-added by the flow.
+The picture is the routed design of run r15 (`runs/runs.csv`): the accumulator columns along the
+south edge, the spectra, solution, FFT and twiddle memories in the north row, the capture register
+files as two facing pairs on the east side above the PLL keep-out (hatched, south-east), the filter
+and APB logic to the west. Grey cells are buffers and hold delay cells added by the flow; fillers
+are not drawn.
 
 ## Targets and results
 
-The design is **not signed off**. No whole `signoff run` has been made yet, so every sign-off
-check after layout is open.
+The design is **not signed off**. The first whole `signoff run` (run r15) ends in SIGNOFF FAIL:
+21 checks pass, and slack, clocks, electrical, IR drop, DRC, routing and structure fail. Each miss
+stands in `signoff/pending` with its figure.
 Figures on SRAM timing rest on the macros' typical-only views and are estimates.
 
 | Target (specification's requirements) | Limit | Result | Run, commit |
 |---|---|---|---|
-| Capture pair, transformed and accumulated | 10,000 cycles | 8,928 cycles | bench `test=workload`, 25f805f |
-| Solve and refit of 64 bins | 20,000 cycles | 17,992 cycles (includes the wait for the block boundary) | bench `test=workload`, 25f805f |
-| Transmit-to-DAC latency, fixed | 8 cycles | 7 at every word | bench, every run, 25f805f |
-| Bench runs (ten, under 40 s together) | all pass | all pass | `signoff --only bench`, 25f805f |
-| Line and branch coverage of all bench runs | 90% each | 99.7% lines, 98.7% branches, no exclusion | `signoff --only coverage`, 25f805f |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `signoff --only mutants`, 25f805f |
-| Core clock 1.0 GHz, setup at SS with 5% OCV and 30 ps uncertainty | WNS >= 0 | placed +2.2 ps, after the tree +4.6 ps, global route -53.8 ps in the flow's reading (worst functional path -36.2 ps) | r13, 25f805f |
-| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | after the tree +0.5 ps, global route -10.2 ps (SS, flow estimate) | r13 |
-| Setup and hold with extracted parasitics, both modes, every corner | | not run | |
-| Instances | about 50,000 | 110,886 cells synthesized (14,236 um2), 129,035 after global route | r13 |
-| Starting utilization, cells and macros over the core less the keep-out | 52% | 52.40%, core 305.21 x 203.58 um (1.5:1); 57.36% after global route | r13, `make check-utilization` |
-| SLVT share | 25% of cells | 1.39% of cells after global route | r13, `make check-vt` |
+| Capture pair, transformed and accumulated | 10,000 cycles | 8,928 cycles | r15 sign-off bench, 25f805f RTL |
+| Solve and refit of 64 bins | 20,000 cycles | 17,992 cycles (includes the wait for the block boundary) | r15 sign-off bench |
+| Transmit-to-DAC latency, fixed | 8 cycles | 7 at every word | r15 sign-off bench |
+| Bench runs, coverage, mutants | all pass; 90%; 26 of 30 and 14 of 20 | pass; 99.7% lines, 98.7% branches; 27 of 30 and 16 of 20 | r15 sign-off |
+| Gate-level bench on the synthesized and final netlists, equivalence, LVS | pass | pass | r15 sign-off |
+| Setup at 1.0 GHz, SS, extracted | >= 0 | **-160.6 ps**, 62 endpoints (solver operand select, FP-11) | r15 sign-off, 1e37f8f flow |
+| Hold, FF, extracted | >= 0 | **-11.2 ps**, 24 endpoints in both modes (accumulator write registers, FP-3) | r15 sign-off |
+| Slew, 320 ps | none over | **429 pins over** at SS (reset ports unbuffered, long signal nets) | r15 sign-off |
+| Clock slew at TT, 60 ps | none over | **83.1 ps**, 61 pins behind the accumulator's clock gates | r15 sign-off |
+| Static IR drop per rail | 2.5% | VDD within; **VSS 4.40%** at the north edge (DR-9, FP-9) | r15 sign-off |
+| DRC (kit deck) and routing rules | none | **575** M6.W.2 markers (FP-10, grid fixed since, not rerun); **3** M4 spacing at stacked memories (FP-8) | r15 sign-off |
+| Power on the bench's workload | | 160.5 mW | r15 sign-off |
+| Instances | about 50,000 | 110,868 cells synthesized (14,236 um2), 127,975 after routing | r15 |
+| Starting utilization, cells and macros over the core less the keep-out | 52% | 52.40%, core 305.21 x 203.58 um (1.5:1); 57.20% final | r15, `make check-utilization` |
+| SLVT share | 25% of cells | 0.67% of cells | r15, `make check-vt` |
 | Keep-out 1/5 x 1/3, south-east, no rows and no M1-M7 | | no rows, instances or M1-M7 shapes | `make check-floorplan` in CI |
-| Scan chains, one domain each, at most 600 flops | | 16,467 flops in 30 chains, longest 581 | r13 |
-| Hold delay cells in front of the macros (DR-8) | counted per group | 1,559, 1,185 of them at the accumulator macros | r13 |
-| IR drop 2.5% per rail, RC fit (requirement 5), stage margins (requirement 6), DRC, LVS | | not measured yet | |
+| Scan chains, one domain each, at most 600 flops | | 16,467 flops in 30 chains, longest 581 | r15 |
+| Hold delay cells in front of the macros (DR-8) | counted per group | 1,264, 929 of them at the accumulator macros | r15 |
+| Requirement 5: per-layer capacitance within 5%, slack of 1,000 worst endpoints within 15 ps | | capacitance within 0.1% (by construction on the fitting run); **747 endpoints off by more than 15 ps** | r15, `make check-rc` |
+| Requirement 6: stage margins cover the 95th-percentile loss | | 140, 70 and 55 ps written against losses of 107.7 (r13), 66.7 (r13) and 53.8 ps (r15), measured with the kit's RC; repair uses them since r15 | r13, r15, `make check-margins` |
+| Own checks on the final layout: utilization, SLVT, clock slew, reset and scan simulation | pass | pass (30 chains shifted in the routed netlist) | r15 |
 
-The bench, coverage and mutant figures come from
-`signoff run signoff/precorrector.toml --only lock,design,bench,coverage,mutants` on the frozen RTL;
-the flow figures from the runs named, recorded in `runs/`.
+The bench, coverage and mutant figures are from the whole sign-off run of r15 on the frozen RTL
+(25f805f); the flow figures from the runs named, recorded in `runs/`. The main figures of r15 are
+in `runs/signoff.csv`, written by `make signoff SIGNOFF_FLAGS=--record`.
 
 ## What is closed and what is open
 
@@ -58,35 +64,39 @@ Closed:
   the top-level testbench of ten runs, which passes with coverage and mutants in CI.
 - RTL freeze at commit 25f805f (named in `doc/plan.rst`). Later RTL changes need a reason from a
   report, a review finding or a failing test.
-- The flow library through global route, run on the frozen RTL. The stages after it (detailed
-  route, fill, final database, GDS, the hand-off views of `make views`) and `make signoff`, which
-  runs the sign-off command whole with the project's own checks and passes only on SIGNOFF PASS,
-  are written but no run has completed them yet.
+- The flow library from synthesis to GDS and the hand-off views, run through on the frozen RTL
+  (run r15): scan chains by location, clock trees for the three clocks with the SDC read again
+  after the tree, global and detailed routing, fill, GDS, views. Macros stand on their pins'
+  tracks (FP-6) and the floorplan check fails on a macro pin off its tracks.
+- `make signoff` runs the sign-off command whole with the project's own checks, and passes only
+  on SIGNOFF PASS. Its first whole run is r15, with every miss in `signoff/pending`.
 - The project's own checks, each seen to fail once on a damaged input (`make own-checks-fault`):
   utilization, SLVT share, clock slew and insertion delay, the four-state reset simulation and the
   scan shift simulation.
-- A clean clone repeats the flow exactly up to the clock tree at a fixed thread count (runs r11 and
-  r12).
+- Requirement 5's fit: `flow/precorrector/rc_fit.tcl`, written by `make rc-fit` from r15's
+  extraction, is read wherever the flow estimates parasitics.
+- Requirement 6's margins are written in `flow/precorrector/margins.tcl` and placement, clock
+  tree and global route repair to them.
 
 Open:
 
-- Detailed routing of r13 stopped on a capture register file pin that a core power strap had
-  walled in (DRT-0255, FP-6). Keeping core straps 5 um clear of every macro (run r14) left VDD
-  rails in the channels without a strap and was taken back; the halo is needed on the pin edges
-  only.
-- So no GDS and no whole `signoff run` exist yet: extracted timing in both modes, IR drop (DR-9),
-  DRC, LVS, power, the equivalence and gate-level checks, the hand-off views and the own checks on
-  the final layout are open, and `signoff/pending` has no rows yet.
-- Timing: the functional paths that miss at global route are the correlator's bank-select fan-out
-  and the solver's operand read (r13). The register tree of `clk` is nine buffers deep with about
-  240 ps of spread, which costs about 9,300 hold delay cells (FP-3).
-- Requirements 5 and 6: the RC fit and its comparison need an extracted layout, which no run has
-  yet. The stage margins are written (140 ps at placement, 70 ps after the tree, from the losses
-  measured from r13's placement to its clock tree and global route over the 1,000 worst endpoints),
-  but the flow does not yet repair to them, and the loss from global route to extraction is not
-  measured.
+- Timing at extraction: setup -160.6 ps on the solver's operand select, whose long select wires
+  the global-route estimate underrates (FP-11), and hold -11.2 ps at FF on the accumulator's
+  write registers (FP-3). Repair after detailed routing on the extracted design stops in this
+  OpenROAD with RSZ-0074, so the flow has no post-route repair yet.
+- Electrical: the reset ports reach their synchronizers unbuffered (20 ns slew), and about 420
+  long nets are just over 320 ps. Clock slew at TT is 83 ps behind the accumulator's clock gates.
+- IR drop on VSS is 4.40% at the north edge (FP-9). The grid change of FP-10 (fewer cuts per via
+  stack) will add to it.
+- DRC: the M6 landing width is fixed in the grid but not yet routed and checked (FP-10); the
+  stacked accumulator memories need a gap (FP-8).
+- Requirement 5 fails on slack (747 of 1,000 endpoints differ by more than 15 ps), and the
+  per-layer capacitance check becomes a real test only on the next routed run.
+- The RC fit, the repair to the stage margins and the grid change are in the flow since r15 but
+  have not been run through routing; the next run starts from the floorplan.
 - The clock trees keep the SRAMs on the tree builder's macro branch, since hanging them on the
-  register tree needed seven times the hold buffers (run r10).
+  register tree needed seven times the hold buffers (run r10). The register tree of `clk`
+  spreads its registers over 147 ps at SS.
 - Algorithm findings without a fix: narrowband traffic is corrected only partly (R4-2, R5-2), a
   periodic test tone can align a capture pair a tone period off (R6-1), the observation clock must
   be frequency-locked (S2-4, R3-2), and a gain error with a residual delay near half a sample is
