@@ -26,10 +26,13 @@ if {$filter_width < $::env(MIN_ROW_GAP)} {
 }
 
 place_macro_at $history $history_x $core_y0 R0
+# The upper memory's lowest pin lies on its bottom edge, so the pair stands two M4 pitches apart, clear
+# of the lower memory's M4 obstruction.
+set stack_gap 0.096
 foreach {column x orient} [list 0 $a1_x MY 1 $b1_x R0 2 $a2_x MY] {
     foreach level {0 1} {
         set inst [lindex $accumulators [expr {2 * $column + $level}]]
-        place_macro_at $inst $x [expr {$core_y0 + $level * $acc_height}] $orient
+        place_macro_at $inst $x [expr {$core_y0 + $level * ($acc_height + $stack_gap)}] $orient
     }
 }
 
