@@ -516,9 +516,9 @@ Findings of the runs that took the full RTL past placement (records r11 to r13).
        the memory below, whose M4 obstruction reaches that edge, so the wire onto the pin breaks
        M4 spacing (3 markers in the router's and sign-off's routing checks).
      - serious
-     - Not fixed. The stacked memories need a gap of a few M4 pitches between them.
-     - detailed route and sign-off ``routing`` of run r15
-     - open
+     - The upper memory of each stack stands two M4 pitches (96 nm) above the lower one.
+     - detailed route and sign-off ``routing`` of run r15; the next routed run
+     - fixed in the floorplan, not yet routed
    * - FP-9
      - Static drop on VSS reaches 4.40% at the north edge between the solution memory and the
        seventh accumulator. The VSS bump rows end 47 um short of that edge, while a VDD row lies

@@ -88,12 +88,12 @@ Open:
   long nets are just over 320 ps. Clock slew at TT is 83 ps behind the accumulator's clock gates.
 - IR drop on VSS is 4.40% at the north edge (FP-9). The grid change of FP-10 (fewer cuts per via
   stack) will add to it.
-- DRC: the M6 landing width is fixed in the grid but not yet routed and checked (FP-10); the
-  stacked accumulator memories need a gap (FP-8).
+- DRC: the M6 landing width (FP-10) and the gap between the stacked accumulator memories (FP-8)
+  are fixed in the floorplan but not yet routed and checked.
 - Requirement 5 fails on slack (747 of 1,000 endpoints differ by more than 15 ps), and the
   per-layer capacitance check becomes a real test only on the next routed run.
-- The RC fit, the repair to the stage margins and the grid change are in the flow since r15 but
-  have not been run through routing; the next run starts from the floorplan.
+- The RC fit, the repair to the stage margins, the grid change and the memory gap are in the flow
+  since r15 but have not been run through routing; the next run starts from the floorplan.
 - The clock trees keep the SRAMs on the tree builder's macro branch, since hanging them on the
   register tree needed seven times the hold buffers (run r10). The register tree of `clk`
   spreads its registers over 147 ps at SS.
