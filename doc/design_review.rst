@@ -550,3 +550,11 @@ Findings of the runs that took the full RTL past placement (records r11 to r13).
        rebuilds changed nets from global routes that a routed database does not hold (RSZ-0074).
      - sign-off ``slack`` and ``electrical`` of run r15; ``make check-rc``
      - open
+   * - FP-12
+     - Synthesis leaves one tie-high and one tie-low cell for the whole block, with 266 and 249 pins
+       on nets that span the die. The reset synchronizers' constant inputs at the far end saw
+       slews of up to 20 ns.
+     - serious
+     - Placement gives every tied pin a tie cell of its own (``repair_tie_fanout``).
+     - sign-off ``electrical`` of run r15; the next routed run
+     - fixed in placement, not yet routed

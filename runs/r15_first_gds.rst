@@ -76,8 +76,8 @@ Power is 160.5 mW on the bench's workload. The clock reaches the registers of ``
 The worst setup path is the solver's operand select. A BUFx10 drives 40 multiplexers, and the
 branch to one of them alone takes 244 ps at extraction, where global route estimated the whole
 path at -22.1 ps. The same long M2 and M3 wires leave about 420 pins just over the 320 ps slew
-limit (FP-11). The reset ports reach their synchronizers without a buffer, which gives the
-20 ns slews. Hold misses on the accumulator's macro-write registers, fed from registers behind
+limit (FP-11). The 9 pins over 0.5 ns are the reset synchronizers' constant inputs, which hang
+on the block's only tie-high cell, whose net of 266 pins spans the die (FP-12). Hold misses on the accumulator's macro-write registers, fed from registers behind
 the clock gates that the tree builder clocks about 35 ps earlier (FP-3). VSS drop peaks at the
 north edge, 47 um from the last VSS bump row (FP-9). The M6 markers are the power via stacks'
 landings (FP-10), now limited to seven cut rows. The unread APB inputs are listed with their

@@ -15,6 +15,12 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 scan_stitch $::env(SYNCHRONIZERS)
 global_connect
 
+# TIE CELLS
+# Synthesis leaves one tie cell of each kind for the whole block, whose nets then span the die.
+# Every tied pin gets a tie cell of its own beside it.
+repair_tie_fanout -separation 0.5 [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
+repair_tie_fanout -separation 0.5 [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

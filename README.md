@@ -34,7 +34,7 @@ Figures on SRAM timing rest on the macros' typical-only views and are estimates.
 | Gate-level bench on the synthesized and final netlists, equivalence, LVS | pass | pass | r15 sign-off |
 | Setup at 1.0 GHz, SS, extracted | >= 0 | **-160.6 ps**, 62 endpoints (solver operand select, FP-11) | r15 sign-off, 1e37f8f flow |
 | Hold, FF, extracted | >= 0 | **-11.2 ps**, 24 endpoints in both modes (accumulator write registers, FP-3) | r15 sign-off |
-| Slew, 320 ps | none over | **429 pins over** at SS (reset ports unbuffered, long signal nets) | r15 sign-off |
+| Slew, 320 ps | none over | **429 pins over** at SS (9 on the block-wide tie nets, up to 20 ns; 420 on long signal nets, up to 494 ps) | r15 sign-off |
 | Clock slew at TT, 60 ps | none over | **83.1 ps**, 61 pins behind the accumulator's clock gates | r15 sign-off |
 | Static IR drop per rail | 2.5% | VDD within; **VSS 4.40%** at the north edge (DR-9, FP-9) | r15 sign-off |
 | DRC (kit deck) and routing rules | none | **575** M6.W.2 markers (FP-10, grid fixed since, not rerun); **3** M4 spacing at stacked memories (FP-8) | r15 sign-off |
@@ -84,8 +84,9 @@ Open:
   the global-route estimate underrates (FP-11), and hold -11.2 ps at FF on the accumulator's
   write registers (FP-3). Repair after detailed routing on the extracted design stops in this
   OpenROAD with RSZ-0074, so the flow has no post-route repair yet.
-- Electrical: the reset ports reach their synchronizers unbuffered (20 ns slew), and about 420
-  long nets are just over 320 ps. Clock slew at TT is 83 ps behind the accumulator's clock gates.
+- Electrical: the reset synchronizers' constant inputs hung on the block's single tie-high cell,
+  whose net spans the die (20 ns slew, FP-12; every tied pin gets its own tie cell since, not yet
+  routed), and 420 pins on long nets are just over 320 ps. Clock slew at TT is 83 ps behind the accumulator's clock gates.
 - IR drop on VSS is 4.40% at the north edge (FP-9). The grid change of FP-10 (fewer cuts per via
   stack) will add to it.
 - DRC: the M6 landing width (FP-10) and the gap between the stacked accumulator memories (FP-8)
