@@ -14,3 +14,4 @@ r12,full RTL (loader fix; clean clone of e88610f),groute (stopped; superseded by
 r13,frozen RTL (clean clone of 25f805f),route (stopped: DRT-0255 at a macro pin),-53.8,-2373.8,-10.2,0,,14235.6,129035,305.21 x 203.58,r13_frozen_rtl.rst
 r14,frozen RTL; core straps 5 um clear of macros (taken back: PSM-0069),groute (setup repair at -98.1 ps when stopped),,,,0,,14235.6,127695,305.21 x 203.58,r14_grid_halo.rst
 r15,frozen RTL (clone of 1e37f8f; final and views from 90feba9),signoff (whole run: FAIL),-160.6,-1555.0,-11.2,0,578,14235.6,127975,305.21 x 203.58,r15_first_gds.rst
+r16,frozen RTL; RC fit and stage margins (clone of 4b1ad79),groute,+19.4,0.0,+2.3,0,,14235.6,128407,305.21 x 203.58,r16_rc_fit.rst

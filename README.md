@@ -94,7 +94,9 @@ Open:
 - Requirement 5 fails on slack (747 of 1,000 endpoints differ by more than 15 ps), and the
   per-layer capacitance check becomes a real test only on the next routed run.
 - The RC fit, the repair to the stage margins, the grid change and the memory gap are in the flow
-  since r15 but have not been run through routing; the next run starts from the floorplan.
+  since r15. Run r16 took them to global route: setup +19.4 ps and hold +2.3 ps on the flow's
+  estimates with no overflow (r15: -38.5 and -9.7 ps), but it is not routed or signed off. The
+  per-pin tie cells (FP-12) came after r16.
 - The clock trees keep the SRAMs on the tree builder's macro branch, since hanging them on the
   register tree needed seven times the hold buffers (run r10). The register tree of `clk`
   spreads its registers over 147 ps at SS.
