@@ -204,26 +204,13 @@ set pins 0
 foreach inst $macros {
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] ne "SIGNAL"} continue
-        set layer {}
-        foreach mpin [[$iterm getMTerm] getMPins] {
-            foreach shape [$mpin getGeometry] { set layer [$shape getTechLayer] }
-        }
-        if {$layer eq {} || $layer eq "NULL"} {
+        set offset [pin_track_offset $iterm]
+        if {![llength $offset]} {
             lappend off_track "[$iterm getName] (no pin shape)"
             continue
         }
         incr pins
-        set box [$iterm getBBox]
-        set grid [[block] findTrackGrid $layer]
-        if {[$layer getDirection] eq "HORIZONTAL"} {
-            set tracks [$grid getGridY]
-            set centre [expr {([$box yMin] + [$box yMax]) / 2}]
-        } else {
-            set tracks [$grid getGridX]
-            set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-        }
-        set step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
-        if {($centre - [lindex $tracks 0]) % $step != 0} { lappend off_track "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+        if {[lindex $offset 1] != 0} { lappend off_track "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
     }
 }
 verdict macros:pin_tracks [expr {$pins > 0 && ![llength $off_track]}] \

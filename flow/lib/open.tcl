@@ -100,6 +100,28 @@ proc macro_height {inst} {
     return [um [[$inst getMaster] getHeight]]
 }
 
+# A pin's layer direction (1 for horizontal) and the distance in DBU from its centre down or left to
+# the nearest track of its layer, or nothing for a pin without a shape.
+proc pin_track_offset {iterm} {
+    set layer {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] { set layer [$shape getTechLayer] }
+    }
+    if {$layer eq {} || $layer eq "NULL"} { return {} }
+    set box [$iterm getBBox]
+    set grid [[block] findTrackGrid $layer]
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    if {$horizontal} {
+        set tracks [$grid getGridY]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+        set tracks [$grid getGridX]
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    set step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+    return [list $horizontal [expr {($centre - [lindex $tracks 0]) % $step}]]
+}
+
 # Places a macro by the lower-left corner of its outline, then moves it down and left by less than a
 # track pitch so that its signal pins stand on their layers' tracks. A macro whose pins lie between
 # tracks leaves the detailed router no way out of them (DRT-0418, then DRT-0255). Moving down and left
@@ -111,23 +133,10 @@ proc place_macro_at {inst x y orient} {
     set shift_y 0
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] ne "SIGNAL"} continue
-        set box [$iterm getBBox]
-        set layer {}
-        foreach mpin [[$iterm getMTerm] getMPins] {
-            foreach shape [$mpin getGeometry] { set layer [$shape getTechLayer] }
-        }
-        if {$layer eq {} || $layer eq "NULL"} continue
-        set grid [[block] findTrackGrid $layer]
-        if {[$layer getDirection] eq "HORIZONTAL"} {
-            set tracks [$grid getGridY]
-            set centre [expr {([$box yMin] + [$box yMax]) / 2}]
-        } else {
-            set tracks [$grid getGridX]
-            set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-        }
-        set step [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
-        set shift [expr {($centre - [lindex $tracks 0]) % $step}]
-        if {[$layer getDirection] eq "HORIZONTAL"} { set shift_y $shift } else { set shift_x $shift }
+        set offset [pin_track_offset $iterm]
+        if {![llength $offset]} continue
+        lassign $offset horizontal shift
+        if {$horizontal} { set shift_y $shift } else { set shift_x $shift }
         break
     }
     $inst setLocation [expr {[dbu $x] - $shift_x}] [expr {[dbu $y] - $shift_y}]
