@@ -45,5 +45,6 @@ margin is not reached everywhere. The stage added 1,432 hold delay cells in fron
 The floorplan check passes on r16's placement, with the memories on their tracks and the stacked
 pairs 96 nm apart counted as flush.
 
-Not run: detailed routing, extraction and sign-off of these changes, so whether the estimate now
-meets requirement 5 and whether the margins cover the losses is open.
+Detailed routing was started and stopped after a few minutes, to leave the machine to a
+clean-clone CI run. So detailed routing, extraction and sign-off of these changes were not run,
+and whether the estimate now meets requirement 5 and whether the margins cover the losses is open.
