@@ -31,7 +31,7 @@ Figures on SRAM timing rest on the macros' typical-only views and are estimates.
 | Solve and refit of 64 bins | 20,000 cycles | 17,992 cycles (includes the wait for the block boundary) | r15 sign-off bench |
 | Transmit-to-DAC latency, fixed | 8 cycles | 7 at every word | r15 sign-off bench |
 | Bench runs, coverage, mutants | all pass; 90%; 26 of 30 and 14 of 20 | pass; 99.7% lines, 98.7% branches; 27 of 30 and 16 of 20 | r15 sign-off |
-| Gate-level bench on the synthesized and final netlists, equivalence, LVS | pass | pass | r15 sign-off |
+| Gate-level bench on the synthesized and final netlists, equivalence, LVS | pass | pass (LVS traces the GDS metal to the cells' pins, since the kit has no LVS deck; antenna is not judged, since the kit has no antenna rules) | r15 sign-off |
 | Setup at 1.0 GHz, SS, extracted | >= 0 | **-160.6 ps**, 62 endpoints (solver operand select, FP-11) | r15 sign-off, 1e37f8f flow |
 | Hold, FF, extracted | >= 0 | **-11.2 ps**, 24 endpoints in both modes (accumulator write registers, FP-3) | r15 sign-off |
 | Slew, 320 ps | none over | **429 pins over** at SS (9 on the block-wide tie nets, up to 20 ns; 420 on long signal nets, up to 494 ps) | r15 sign-off |
