@@ -123,8 +123,8 @@ make signoff       # everything above, the whole sign-off run and the project's 
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
 
-`make test` from a clean clone with an empty HOME (`.ci/run`) passed in 44 minutes at commit
-c959b3c, on a machine shared with a flow run.
+`make test` from a clean clone with an empty HOME (`.ci/run`) passed in 34 minutes at commit
+3f2af6f.
 
 ## Layout of the repository
 
