@@ -47,6 +47,9 @@ estimate_parasitics -global_routing
 foreach corner $::flow_corners {
     read_spef -corner $corner $::env(OUT_DIR)/eco_before.spef
 }
+# Slew, capacitance and fanout first, on the extracted wires: the estimates of global route left
+# 463 pins over the slew limit in run r17e.
+repair_design -slew_margin $eco_slew_margin -verbose
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin $eco_hold_margin -max_iterations $eco_hold_iterations -verbose

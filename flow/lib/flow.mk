@@ -76,7 +76,7 @@ $(FLOORPLAN_DB): $(STAMPS)/floorplan.hash
 # PLACEMENT
 PLACE_INPUTS = $(FLOORPLAN_DB) $(SDC_FILES) constraints/interfaces.sdc flow/lib/open.tcl $(RC_FIT_INPUT) flow/lib/place.tcl \
     flow/lib/report.tcl flow/lib/scan.tcl $(BLOCK_DIR)/pins.tcl $(BLOCK_DIR)/scan.tcl $(BLOCK_DIR)/margins.tcl $(FLOW_DIR)/synth/synchronizers.txt
-PLACE_VARS = PLACE_DENSITY SCAN_CHAINS SCAN_MAX_LENGTH THREADS
+PLACE_VARS = PLACE_DENSITY SCAN_CHAINS SCAN_MAX_LENGTH MAX_FANOUT THREADS
 $(STAMPS)/place.hash: $(PLACE_INPUTS) FORCE
 	$(call stamp,$(PLACE_INPUTS),$(foreach name,$(PLACE_VARS),$(name)=$($(name))))
 
@@ -90,7 +90,7 @@ $(PLACE_DB): $(STAMPS)/place.hash
 CTS_INPUTS = $(PLACE_DB) $(SDC_FILES) constraints/interfaces.sdc flow/lib/open.tcl $(RC_FIT_INPUT) flow/lib/cts.tcl \
     flow/lib/report.tcl $(BLOCK_DIR)/clock.tcl $(BLOCK_DIR)/margins.tcl
 $(STAMPS)/cts.hash: $(CTS_INPUTS) FORCE
-	$(call stamp,$(CTS_INPUTS),THREADS=$(THREADS))
+	$(call stamp,$(CTS_INPUTS),MAX_FANOUT=$(MAX_FANOUT) THREADS=$(THREADS))
 
 $(CTS_DB): $(STAMPS)/cts.hash
 	@mkdir -p $(@D) $(LOGS)
@@ -102,7 +102,7 @@ $(CTS_DB): $(STAMPS)/cts.hash
 GROUTE_INPUTS = $(CTS_DB) $(SDC_FILES) constraints/interfaces.sdc flow/lib/open.tcl $(RC_FIT_INPUT) flow/lib/groute.tcl \
     flow/lib/report.tcl $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/margins.tcl
 $(STAMPS)/groute.hash: $(GROUTE_INPUTS) FORCE
-	$(call stamp,$(GROUTE_INPUTS),THREADS=$(THREADS))
+	$(call stamp,$(GROUTE_INPUTS),MAX_FANOUT=$(MAX_FANOUT) THREADS=$(THREADS))
 
 $(GROUTE_DB): $(STAMPS)/groute.hash
 	@mkdir -p $(@D) $(LOGS)
@@ -127,7 +127,7 @@ $(ROUTE_DB): $(STAMPS)/route.hash
 ECO_INPUTS = $(ROUTE_DB) $(SDC_FILES) constraints/interfaces.sdc flow/lib/open.tcl $(RC_FIT_INPUT) flow/lib/eco.tcl \
     flow/lib/report.tcl $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/eco.tcl
 $(STAMPS)/eco.hash: $(ECO_INPUTS) FORCE
-	$(call stamp,$(ECO_INPUTS),ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call stamp,$(ECO_INPUTS),MAX_FANOUT=$(MAX_FANOUT) ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(ECO_DB): $(STAMPS)/eco.hash
 	@mkdir -p $(@D) $(LOGS)

@@ -46,6 +46,11 @@ proc read_constraints {} {
     foreach sdc $::env(SDC_FILES) {
         read_sdc $sdc
     }
+    # The flow's own fanout limit, which the sign-off constraints do not carry: repair then splits
+    # nets that it would otherwise keep whole under one large buffer.
+    if {[info exists ::env(MAX_FANOUT)] && $::env(MAX_FANOUT) ne ""} {
+        set_max_fanout $::env(MAX_FANOUT) [current_design]
+    }
 }
 
 proc set_parasitics {} {

@@ -29,6 +29,11 @@ export SCAN_MAX_LENGTH  = 600
 # PLACEMENT
 export PLACE_DENSITY    = 0.62
 
+# REPAIR
+# A fanout limit for repair in the flow only. Without one, placement repair hung up to 120 scan-enable
+# loads on one BUFx24, and 191 of them saw up to 546 ps of slew against 320 ps (run r17e, FP-14).
+export MAX_FANOUT       = 32
+
 # ROUTING
 # Detailed routing takes most of a run, so it gets more threads than the other stages, pinned so
 # that runs repeat.

@@ -1,7 +1,11 @@
 # ECO SETTINGS
 # Margins in ps for the repair on the extracted routed database, whose slack equals the sign-off
 # command's. They cover the wires that the ECO adds and the small changes of routing the design again
-# along nearly the same global routes.
-set eco_setup_margin 15
-set eco_hold_margin 8
+# along nearly the same global routes. Run r17e repaired to +30.1 ps setup and +6.9 ps hold with
+# margins of 15 and 8 ps, and read -34.8 and -6.1 ps after routing again: one path moved by 65 ps and
+# another by 13 ps. The margins now cover most of that.
+set eco_setup_margin 40
+set eco_hold_margin 20
+# Slew margin in percent for the repair of slew, capacitance and fanout.
+set eco_slew_margin 10
 set eco_hold_iterations 200
