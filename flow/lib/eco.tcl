@@ -65,7 +65,9 @@ foreach inst [[block] getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
-detailed_placement -max_displacement {50 10}
+# New cells may move up to 100 um across and 20 rows: within {50 10}, 23 of 385 hold buffers at the
+# accumulator memories' pins found no free site (DPL-0036, run r18).
+detailed_placement -max_displacement {100 20}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

@@ -3,9 +3,11 @@
 # command's. They cover the wires that the ECO adds and the small changes of routing the design again
 # along nearly the same global routes. Run r17e repaired to +30.1 ps setup and +6.9 ps hold with
 # margins of 15 and 8 ps, and read -34.8 and -6.1 ps after routing again: one path moved by 65 ps and
-# another by 13 ps. The margins now cover most of that.
+# another by 13 ps. The setup margin now covers most of that. A hold margin of 20 ps (run r18's first
+# ECO) put 9,414 endpoints under repair for 45 minutes and still ended at +9.8 ps on scan inputs, so
+# the hold margin is 12 ps.
 set eco_setup_margin 40
-set eco_hold_margin 20
+set eco_hold_margin 12
 # Slew margin in percent for the repair of slew, capacitance and fanout.
 set eco_slew_margin 10
 set eco_hold_iterations 200
