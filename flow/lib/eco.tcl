@@ -65,8 +65,8 @@ foreach inst [[block] getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
-# New cells may move up to 100 um across and 20 rows: within {50 10}, 23 of 385 hold buffers at the
-# accumulator memories' pins found no free site (DPL-0036, run r18).
+# New cells may move up to 100 um across and 20 um up or down: within 50 and 10 um, 23 of 385 hold
+# buffers at the accumulator memories' pins found no free site (DPL-0036, run r18's first ECO).
 detailed_placement -max_displacement {100 20}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -96,7 +96,10 @@ dict for {name net} $touched_nets {
     }
 }
 puts "eco: $touched_insts instances added, resized or moved; [dict size $touched_nets] nets, $cleared of them had wires"
-global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/congestion_eco.rpt
+# The touched nets' new global routes may leave a few gcells over capacity near the memories' pins,
+# where the hold buffers crowd (GRT-0116 in run r18's second ECO, 232 hold buffers). The detailed
+# route below routes every net again and reports any violation that remains.
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(OUT_DIR)/congestion_eco.rpt
 global_connect
 
 # DETAILED ROUTE
