@@ -80,17 +80,18 @@ First review of the plan
        buffers counted per macro group.
      - clock-tree and global-route stage reports, per macro group
      - measured on the routed runs: 1,264 in front of the macros in r15, 929 of them at the
-       accumulator macros; 1,426 in r17e, 1,041 of them at the accumulator memories. Hold misses
-       by 6.1 ps at FF in r17e, at two read-address pins of a capture register file (r15: 11.2 ps
-       at the accumulator's write registers, FP-3)
+       accumulator macros; 1,426 in r17e, 1,041 of them at the accumulator memories; 1,290 in
+       r18, 955 of them at the accumulator memories. Hold passes at +3.4 ps at FF in r18 (r17e:
+       -6.1 ps at two read-address pins of a capture register file; r15: -11.2 ps at the
+       accumulator's write registers, FP-3)
    * - DR-9
      - Single-point bumps on the thin M9 read 2.7% of static drop.
      - serious
      - Each bump is a 16 um pad fed along the M9 straps under it, on a 50 um grid per rail.
-     - sign-off ``ir`` on runs r15 and r17e
-     - miss: r15 read VDD 2.36% and VSS 4.40% (FP-9). r17e, with the edge bumps counted, reads
-       VSS 2.78% at the north edge and VDD 4.20% at a register-tree clock buffer on a memory's
-       edge (FP-13)
+     - sign-off ``ir`` on runs r15, r17e and r18
+     - passes in r18: VDD 2.44%, VSS 2.34%, with the M5 straps every 5 um per rail and crossing
+       the first row over each macro. r15 read VDD 2.36% and VSS 4.40% (FP-9); r17e, with the
+       edge bumps counted, VSS 2.78% and VDD 4.20% (FP-13)
    * - DR-10
      - The window starts at any sample, so window phase and DAC phase differ for three of four
        delays.
@@ -533,11 +534,12 @@ Findings of the runs that took the full RTL past placement (records r11 to r13).
        16 um channel at the north edge between the solution memory and the seventh accumulator,
        within 2 um of a fed M9 strap, so the drop lies below M9. The likely path is the top
        row's rails, which reach M8 only through the channel's few thin M5 straps (not yet traced
-       layer by layer). More M5 straps in the channel, or a VSS M8 strap at the north edge, is the
-       next change to the grid; neither is in it yet. Run r17e, with the edge bumps counted,
-       reads VSS 2.78% (19.4 mV) at the same channel.
-     - sign-off ``ir`` of run r15, before and after the edge bumps, and of run r17e
-     - open
+       layer by layer). Run r17e, with the edge bumps counted, reads VSS 2.78% (19.4 mV) at the
+       same channel; there the top row's rail rose from 4.0 mV at the channel's one VSS strap to
+       19.4 mV 9 um away at a clock buffer. Since commit dec8bc3 the core's M5 straps stand every
+       5 um per rail, so no rail runs more than a few microns to a strap.
+     - sign-off ``ir`` of runs r15, r17e and r18
+     - fixed: VSS 2.34% in run r18, at the twiddle memory; the north channel no longer leads
    * - FP-10
      - The M6 landings of the power grid's M5-to-M8 via stacks stood 1.6 um tall, the height of an
        M8 strap, against M6's widest shape of 640 nm (575 markers of M6.W.2).
@@ -558,10 +560,12 @@ Findings of the runs that took the full RTL past placement (records r11 to r13).
        driving 17 of about 65 operand multiplexers, 232 ps in that stage). The timing ECO
        repaired it to +30.1 ps on the first routes, but after its second detailed route the
        path reads -34.8 ps at sign-off (run r17e): the select's routed delay moves by tens of
-       picoseconds between two routes. The select needs duplicating nearer its loads, an RTL
-       change that this report gives the reason for.
-     - sign-off ``slack`` of runs r15 and r17e; ``make check-rc``
-     - open
+       picoseconds between two routes. In run r18 the 75 ps global-route margin made repair
+       work the select harder (+69.3 ps at global route, +23.9 ps extracted before the ECO), and
+       the ECO's 40 ps setup margin held through its second route. No RTL change was made.
+     - sign-off ``slack`` of runs r15, r17e and r18; ``make check-rc``
+     - fixed: setup +22.4 ps at SS in run r18 (worst in the FFT); the select is no longer the worst
+       path
    * - FP-12
      - Synthesis leaves one tie-high and one tie-low cell for the whole block, with 266 and 249 pins
        on nets that span the die. The reset synchronizers' constant inputs at the far end saw
@@ -576,26 +580,54 @@ Findings of the runs that took the full RTL past placement (records r11 to r13).
        history memory. Run r15's tree, which kept its buffers off the memories' edges, read VDD
        2.36%.
      - serious
-     - Not fixed. The grid needs more M5 straps or edge M8 straps where the tree's large buffers
-       sit, or the tree's buffers a keep-out beside the memories.
-     - sign-off ``ir`` of run r17e
-     - open
+     - The cause was the grid, not the buffer alone: rows start 1 um from a macro, and the macro
+       grid's 1 um halo ended the core's M5 straps on the rail of the first row over the memory,
+       so that rail had no via for the memory's 17 um width (the drop rose steadily from 696.6 mV
+       at the last strap to 670.6 mV at the buffer). The macro grid's halo is 0.5 um above and
+       below since commit dec8bc3; run r18's floorplan holds four via stacks on that rail over the
+       history memory, where r17's held none.
+     - sign-off ``ir`` of runs r17e and r18; via count of the floorplan databases of r17 and r18
+     - fixed: VDD 2.44% in run r18, at a capture register file on the east edge
    * - FP-14
      - 191 scan-enable pins of the fifth accumulator slice see up to 546 ps of slew against
        320 ps: placement repair hung up to 120 loads on one BUFx24 (``net9877``), and no repair
        splits it, since the constraints set no fanout limit.
      - serious
-     - Not fixed. A fanout limit in the flow's constraints would make repair split such nets.
-     - sign-off ``electrical`` of run r17e
-     - open
+     - Repair in the flow holds a fanout limit of 32 (``MAX_FANOUT``), set only in the flow's
+       reading of the constraints, and the timing ECO repairs slew and capacitance on the extracted
+       wires (19 nets, 21 buffers in run r18) before it repairs timing.
+     - sign-off ``electrical`` of runs r17e and r18
+     - fixed: no pin over the slew limit in run r18 (worst 289 ps at SS)
    * - FP-15
      - Routing only the nets that the timing ECO touched, among the kept wires, failed: with the
        other nets' guides cleared, the router's first pass counted 2.7 million violations against
        the kept wires, so the ECO routes the whole design again (58 minutes on 12 threads,
        47.6 GB). The second route moved the solver's select enough to undo the repair (FP-11).
      - serious
-     - Partly fixed: the ECO routes the whole design along its global routes. An ECO whose
-       gains survive needs either a truly incremental detailed route or repair margins larger
-       than the route-to-route change of the worst nets.
-     - run r17's first ECO (stopped) and run r17e
-     - open
+     - The ECO routes the whole design along its global routes, and since commit dec8bc3 repairs
+       setup to a 40 ps margin (hold 12 ps since c49a39a). In run r18 the ECO's repair to +44.9 ps
+       on its first routes read +22.4 ps at sign-off after the second route. The ECO still takes a
+       full detailed route (about 55 minutes, 47.8 GB at 12 threads).
+     - run r17's first ECO (stopped), runs r17e and r18
+     - fixed for timing in run r18; the full second route stays
+   * - FP-16
+     - Port skew of ``clk`` at SS is 52.8 ps against 50 ps at 2 of 292 port registers. The worst,
+       ``u_fft.first_high[22]`` on the FFT's gated datapath branch, is clocked at 339.7 ps against
+       the port registers' mean of 392.5 ps. At TT and FF the spread is 42.7 and 37.2 ps.
+     - serious
+     - Not fixed. The tree builder balances the gated branch against the whole tree, not the port
+       registers among themselves; a delay buffer on those registers' clock pins, inserted in the
+       ECO before repair, would bring them to the mean.
+     - sign-off ``clocks`` of run r18
+     - open (``signoff/pending``)
+   * - FP-17
+     - Run r18's timing ECO stopped twice: with a 20 ps hold margin, 23 of 385 hold buffers at the
+       accumulator memories' pins found no free site within 50 um across and 10 um up or down
+       (DPL-0036); with a 12 ps margin and 100 and 20 um of range every cell was placed, but the
+       incremental global route of the touched nets ended congested (GRT-0116).
+     - minor
+     - The ECO legalises new cells within 100 um and 20 um, repairs hold to 12 ps, and lets the
+       incremental global route end congested, since the detailed route after it routes every net
+       and reports what remains.
+     - run r18's three ECO attempts
+     - fixed: the third ECO routed with no violations

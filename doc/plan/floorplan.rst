@@ -68,9 +68,12 @@ Floorplan
 Power grid
 ~~~~~~~~~~
 
-M1 and M2 carry the rails, thin M5 straps (0.12 um every 10 um) lift them to M8, and M8 and M9 carry
-the straps, with VDD straps on M9 at multiples of 10 um and VSS straps 5 um further.
-The SRAMs' M4 pins join M5 and M8 in a macro grid.
+M1 and M2 carry the rails, thin M5 straps (0.12 um, each rail every 5 um since commit dec8bc3 and
+every 10 um before) lift them to M8, and M8 and M9 carry the straps, with VDD straps on M9 at
+multiples of 10 um and VSS straps 5 um further.
+The SRAMs' M4 pins join M5 and M8 in a macro grid. The core grid stops 1 um beside each macro and
+0.5 um above and below it: rows start 1 um from a macro, and a 1 um halo above and below had ended
+the core's M5 straps on the first row's rail, which then had no via for the macro's width (FP-13).
 Static IR drop is judged with the SoC's bumps as feed points: each rail's bumps lie on a 50 um grid,
 the two rails offset by half a pitch, and each bump is a 16 um pad fed along the M9 straps under it.
 The VSS grid starts on the die's lower-left corner and the VDD grid half a pitch further. A bump counts
@@ -80,7 +83,8 @@ into the sign-off configuration, and ``make check-floorplan`` fails where they d
 With the SRAMs at 3 mW each the block draws roughly 100 mW, and the limit is 2.5% per rail.
 Run r15 measured 2.36% on VDD and 4.40% on VSS; with the edge bumps counted, VSS read 2.93% on the
 same layout (FP-9). Run r17e reads VSS 2.78% and VDD 4.20%, the latter at a register-tree buffer on
-a memory's edge (FP-13).
+a memory's edge (FP-13). With the M5 straps every 5 um and the macro grid's halo of 0.5 um above and
+below, run r18 reads VDD 2.44% and VSS 2.34%.
 
 Clocking
 ~~~~~~~~
@@ -92,7 +96,9 @@ Clocking
 - The tree is built without the tree builder's obstruction handling, which had moved the leaf
   buffers of registers in a channel between memories to the far edge of the memory bank; clock
   slew at TT fell from 83.1 ps (run r15) to 29.9 ps (run r17e). Some buffers now sit on memory
-  edges, where the drop on VDD is worst (FP-13).
+  edges; the drop there was the grid's doing (FP-13) and passes since run r18.
+- The port registers of ``clk`` spread 52.8 ps from their mean at SS in run r18, against 50 ps: the
+  tree does not balance the FFT's gated branch to the other port registers (FP-16).
 - Clock gates are ``ICGx1`` cells with the test enable on ``scan_en``.
 - Crossings between the three clocks are bounded by ``set_max_delay -ignore_clock_latency`` of one
   destination period with a false path for hold.
@@ -140,9 +146,21 @@ setup slack to the next stage over the 1,000 worst endpoints (``make check-margi
      - 72.4 to the extraction of the detailed routes (114.0 at most)
      - r17e
      - 75 since r17e (55 in that run, which failed the check)
+   * - Placement (r18)
+     - 84.8 to the clock tree (133.8 at most)
+     - r18
+     - 140
+   * - Clock tree (r18)
+     - 23.7 to global route (68.3 at most)
+     - r18
+     - 70
+   * - Global route (r18)
+     - 42.5 to the extraction of the detailed routes (78.5 at most)
+     - r18
+     - 75
 
-The losses of r13 and r15 were measured with the kit's RC figures, those of r17e with the block's
-own fit (run r17e's flow). Placement with its 140 ps margin
+The losses of r13 and r15 were measured with the kit's RC figures, those of r17e and r18 with the
+block's own fit. In run r18 every margin covers its loss. Placement with its 140 ps margin
 cost 241 instances and 0.1% of area in a trial through the clock tree.
 
 What detailed routing loses beyond the global-route margin is repaired by the timing ECO on the
@@ -158,3 +176,15 @@ before routing). In run r17e it took setup from -38.6 to +30.1 ps and hold from 
 before the second detailed route; after it, sign-off reads -34.8 ps and -6.1 ps, since the
 solver's select moved between the two routes (FP-11, FP-15). The global-route loss is measured on
 the routed database before the ECO.
+Since commit dec8bc3 the ECO first repairs slew, capacitance and fanout on the extracted wires (10%
+slew margin), and repairs setup to a 40 ps margin, which covers most of the 65 ps that one path
+moved by between the two routes of r17e. Hold is repaired to 12 ps: a 20 ps margin put 9,414
+endpoints under repair for 45 minutes and still ended at +9.8 ps on scan inputs (run r18's first
+ECO, which then stopped in legalisation). New cells may move up to 100 um across and 20 um up or
+down, since 23 of that ECO's 385 hold buffers at the accumulator memories' pins found no free site
+within 50 and 10 um. The incremental global route of the touched nets may leave gcells over
+capacity (it stopped the second ECO of run r18 with GRT-0116); the detailed route that follows
+routes every net again and reports what remains.
+
+Repair in the flow holds a fanout limit of 32 (``MAX_FANOUT``), which the sign-off constraints do not
+carry. Without it, placement repair hung up to 120 scan-enable loads on one buffer (FP-14).
