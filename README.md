@@ -137,9 +137,8 @@ make signoff       # everything above, the whole sign-off run and the project's 
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
 
-`make test` from a clean clone with an empty HOME (`.ci/run`) passed at commit dec8bc3 (30 minutes
-for `make test`). The later commits change the timing ECO, which CI does not run, the pending list
-and documents.
+`make test` from a clean clone with an empty HOME (`.ci/run`) passed at commit 0c03c18 in 38
+minutes; the later commits change only documents.
 
 ## Layout of the repository
 
