@@ -5,6 +5,7 @@
 # routing then runs again along the global routes, new ones for the touched nets.
 source flow/lib/open.tcl
 source flow/lib/report.tcl
+source flow/lib/port_skew.tcl
 set block_dir $::env(BLOCK_DIR)
 set ::clock_tree_built 1
 load_stage $::env(IN_ODB)
@@ -47,6 +48,11 @@ estimate_parasitics -global_routing
 foreach corner $::flow_corners {
     read_spef -corner $corner $::env(OUT_DIR)/eco_before.spef
 }
+# Registers on port paths clocked too early for the port budgets get a delay on their clock pin
+# first, so that repair sees the clock as it will stay.
+set delayed [balance_port_registers $port_skew_static $port_skew_target $port_skew_cell $port_skew_rounds \
+    $::env(OUT_DIR)/eco_port_skew.rpt]
+puts "eco: $delayed buffers delay the clock of early port registers"
 # Slew, capacitance and fanout first, on the extracted wires: the estimates of global route left
 # 463 pins over the slew limit in run r17e.
 repair_design -slew_margin $eco_slew_margin -verbose

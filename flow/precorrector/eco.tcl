@@ -11,3 +11,11 @@ set eco_hold_margin 12
 # Slew margin in percent for the repair of slew, capacitance and fanout.
 set eco_slew_margin 10
 set eco_hold_iterations 200
+# Registers on port paths must stay within 5% of the period (50 ps) of their clock's mean arrival at
+# every corner. The ECO delays each one that is more than 30 ps early with buffers on its clock pin,
+# at most three a register; routing again moves the clock wires by a few ps. The test pins reach
+# every scan flop but keep one value in each mode, so their fanout does not count.
+set port_skew_static {scan_en test_mode}
+set port_skew_target 30
+set port_skew_cell BUFx2_ASAP7_75t_L
+set port_skew_rounds 3
