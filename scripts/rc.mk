@@ -7,7 +7,7 @@ MARGINS    = $(BLOCK_DIR)/margins.tcl
 MARGIN_DIR = $(FLOW_DIR)/margins
 TOOL_NOISE = '^(\[(INFO|WARNING)|OpenROAD|Features|This program|Components|  [A-Za-z0-9]+_ASAP7)'
 
-.PHONY: spef rc-fit check-rc check-rc-fault check-margins check-margins-fault
+.PHONY: spef rc-fit rc-by-fanout check-rc check-rc-fault check-margins check-margins-fault
 
 # EXTRACTION
 $(SPEF_FILES) $(RC_LAYERS) &: $(FINAL_DB) scripts/extract.tcl
@@ -32,6 +32,13 @@ check-rc: $(SPEF_FILES) $(RC_LAYERS) $(RC_FIT)
 	@mkdir -p $(RC_DIR)
 	@RC_FIT=$(RC_FIT) OUT_DIR=$(RC_DIR) $(CHECK_RC) > $(RC_DIR)/check_rc.log 2>&1; status=$$?; \
 	    grep -v -E $(TOOL_NOISE) $(RC_DIR)/check_rc.log; exit $$status
+
+# Wire capacitance by the number of loads on a net, extraction against estimate: a report, no check.
+rc-by-fanout: $(SPEF_FILES) $(RC_FIT)
+	@mkdir -p $(RC_DIR)
+	RC_FIT=$(RC_FIT) OUT_FILE=$(RC_DIR)/rc_by_fanout.rpt FLOW_CORNER=ss IN_ODB=$(FINAL_DB) SPEF=$(SPEF_SS) \
+	    $(OPENROAD) scripts/rc_by_fanout.tcl > $(LOGS)/rc_by_fanout.log 2>&1 || { tail -20 $(LOGS)/rc_by_fanout.log; exit 1; }
+	@cat $(RC_DIR)/rc_by_fanout.rpt
 
 # The check must fail on a fit whose M3 capacitance is half as large again.
 check-rc-fault: $(SPEF_FILES) $(RC_LAYERS) $(RC_FIT)
