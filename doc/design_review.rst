@@ -631,3 +631,36 @@ Findings of the runs that took the full RTL past placement (records r11 to r13).
        and reports what remains.
      - run r18's three ECO attempts
      - fixed: the third ECO routed with no violations
+   * - FP-18
+     - Requirement 5's slack comparison fails (458 of the 1,000 worst endpoints differ by more than
+       15 ps in run r18) although every layer's wire capacitance is within 3.3% of the extraction.
+       The estimate errs by net, not by layer: on run r18's final database the estimate after
+       global routing gives nets with one load 9.4% more wire capacitance than the extraction,
+       nets with two loads 3.3% more, nets with 9 to 16 loads 11.4% less and nets with 17 to 32
+       loads 14.1% less (``make rc-by-fanout``). The worst endpoint,
+       ``u_solver.file_re[13][15]``, reads 208.4 ps estimated against 130.1 ps extracted: its data
+       path is 83 ps faster in the estimate, where three nets of 13 to 17 loads see 17.1 to
+       19.2 fF of load (wire and pins) against 21.1 to 25.5 fF, and their drivers switch 11 to
+       52 ps faster.
+     - serious
+     - Not fixed. A per-layer fit scales every net of a layer alike, so it cannot raise the
+       many-load nets without raising the one-load nets too; the estimate has no term per pin.
+     - ``make check-rc`` and ``make rc-by-fanout`` on run r18; path reports of that endpoint under
+       both parasitics
+     - open (requirement 5)
+   * - FP-19
+     - The plan keeps the SRAMs on the tree builder's macro branch because hanging them on the
+       register tree needed 2,210 hold buffers against 313 (runs r09 and r10, before the clock
+       wires were estimated as M5). Tried again on run r18's placed database (byte for byte that
+       of run r19) with the present tree settings, each of the 22 macro clock pins taken off before
+       the tree and joined afterwards to the leaf net of the register that drives the macro's
+       enable: 1,359 hold buffers in front of the macros against 1,290 on the macro branch, 127,833
+       instances against 127,936, setup +3.7 ps against +13.5 ps and hold +8.8 ps against +3.8 ps
+       after the clock-tree stage's repair (placement parasitics). Hold before that repair was
+       -103.5 ps at an accumulator memory's write data.
+     - serious
+     - Not adopted yet: the register tree has not been judged on extracted routes, which takes a
+       full run from the clock tree (about four hours). The plan's reason (r10) no longer holds at
+       the clock-tree stage.
+     - clock-tree trial on run r18's placed database, compared with run r18's clock-tree stage
+     - open

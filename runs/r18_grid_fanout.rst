@@ -26,7 +26,7 @@ stage up to detailed route, and only the ECO ran again:
    buffers at the accumulator memories' pins found no free site within 50 um across and 10 um up
    or down.
 2. At c49a39a (hold margin 12 ps, new cells may move 100 and 20 um), 846 endpoints were repaired
-   with 232 hold buffers and every cell was placed (largest move 33.2 um), but the incremental
+   (the repair's last pass reports 232 hold buffers) and every cell was placed (largest move 33.2 um), but the incremental
    global route of the touched nets stopped with GRT-0116 (congestion).
 3. At 983fa83 the incremental global route may end congested (GRT-0115, a warning), since the
    detailed route that follows routes every net again and reports what remains.
@@ -73,7 +73,9 @@ stage up to detailed route, and only the ECO ran again:
 
 Placement took 12 minutes on 8 threads, the clock tree 5, global route 26 (no overflow), detailed
 route 58 minutes on 12 threads (peak 46.7 GB), ending with no violations: 892,420 um of wire and
-1,349,244 vias. The clock-tree and global-route stages inserted 162 and 147 hold buffers. At global
+1,349,244 vias. The clock-tree and global-route stages inserted 7,983 and 1,123 hold buffers,
+counted afterwards as the instances named ``hold*`` in each stage's database (the repair's own
+message, RSZ-0032, gives only its last pass: 162 and 147). At global
 route the worst endpoints are scan-enable pins, which the flow times as a core input with a 100 ps
 budget only so that shift paths get hold repair (sign-off holds the pin by case analysis); the
 functional worst is +3.4 ps in the FFT and the solver's select reads +69.3 ps.
@@ -84,7 +86,8 @@ Hold is -4.8 ps at an accumulator memory's write-data pin.
 
 The ECO that finished (983fa83) repaired 19 slew misses with 21 buffers, took the three setup
 endpoints under the 40 ps margin to +44.9 ps with 25 resized cells and 2 buffers removed, and
-inserted 232 hold buffers (hold ended at +9.8 ps on scan inputs, under the 12 ps margin). Its
+inserted 840 hold buffers (counted in its database; RSZ-0032 reports 232 for the last pass; hold
+ended at +9.8 ps on scan inputs, under the 12 ps margin), 9,946 in the whole design. Its
 detailed route of the whole design took about 55 minutes on 12 threads and ended with no violations
 (the first pass counted 47,800, as many as the first route's 48,493). Unlike r17e, the repair
 survived the second route: the ECO's own extraction after it read +22.4 ps setup and +3.4 ps hold,

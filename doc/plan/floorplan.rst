@@ -185,7 +185,7 @@ down, since 23 of that ECO's 385 hold buffers at the accumulator memories' pins 
 within 50 and 10 um. The incremental global route of the touched nets may leave gcells over
 capacity (it stopped the second ECO of run r18 with GRT-0116); the detailed route that follows
 routes every net again and reports what remains. In run r18 the ECO took the extracted routed
-design from +3.4 ps setup and -4.8 ps hold to +44.9 ps on the repaired endpoints with 232 hold
+design from +3.4 ps setup and -4.8 ps hold to +44.9 ps on the repaired endpoints with 840 hold
 buffers, and sign-off read +22.4 ps and +3.4 ps after the second route.
 
 Repair in the flow holds a fanout limit of 32 (``MAX_FANOUT``), which the sign-off constraints do not
