@@ -33,6 +33,16 @@ foreach inst [[block] getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# PORT REGISTERS
+# Registers on port paths clocked too early for the port budgets get a delay on their clock pin
+# first, on the extracted wires, so that repair sees the clock as it will stay. This comes before the
+# global router starts: with its incremental mode on, inserting a buffer crashed in the legaliser's
+# check of macro positions (Opendp::pointOffMacro, run r19's first ECO). The buffers stand on their
+# registers until the legalisation below.
+set delayed [balance_port_registers $port_skew_static $port_skew_target $port_skew_cell $port_skew_rounds \
+    $::env(OUT_DIR)/eco_port_skew.rpt]
+puts "eco: $delayed buffers delay the clock of early port registers"
+
 # REPAIR
 # Repair needs global routes of every net, which a routed database holds only in part: built from its
 # guides, a tree can miss pins and stop repair (RSZ-0074), and without any the router's callbacks
@@ -48,11 +58,6 @@ estimate_parasitics -global_routing
 foreach corner $::flow_corners {
     read_spef -corner $corner $::env(OUT_DIR)/eco_before.spef
 }
-# Registers on port paths clocked too early for the port budgets get a delay on their clock pin
-# first, so that repair sees the clock as it will stay.
-set delayed [balance_port_registers $port_skew_static $port_skew_target $port_skew_cell $port_skew_rounds \
-    $::env(OUT_DIR)/eco_port_skew.rpt]
-puts "eco: $delayed buffers delay the clock of early port registers"
 # Slew, capacitance and fanout first, on the extracted wires: the estimates of global route left
 # 463 pins over the slew limit in run r17e.
 repair_design -slew_margin $eco_slew_margin -verbose
