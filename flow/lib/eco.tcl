@@ -46,13 +46,26 @@ puts "eco: $delayed buffers delay the clock of early port registers"
 # REPAIR
 # Repair needs global routes of every net, which a routed database holds only in part: built from its
 # guides, a tree can miss pins and stop repair (RSZ-0074), and without any the router's callbacks
-# crash on the first resized cell. So the global router is started afresh, which routes only nets
-# without wires, the incremental route records the changes, and the extraction is read again over the
-# estimates.
+# crash on the first resized cell. So the global router is started afresh, the incremental route
+# records the changes, and the extraction is read again over the estimates. The router routes only
+# nets without wires, and a routed net whose guides reach only some of its pins also stops repair
+# (RSZ-0074 on net _029873_, run r19's second ECO), so every net loses its wires first and gets a new
+# global route. The detailed route below routes every net again along these routes in any case.
+set cleared_first 0
+foreach net [[block] getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared_first
+    }
+}
+puts "eco: wires of $cleared_first nets cleared before the global route"
+# It may end with a few gcells over capacity, which the detailed route judges, as below.
 # This start names no congestion report. When it did (run r17e), the incremental updates during repair
 # wrote a report under a stray name into the working folder, as if the router kept the name's
 # address after the command returned.
-global_route -congestion_iterations 50
+global_route -congestion_iterations 50 -allow_congestion
 global_route -start_incremental
 estimate_parasitics -global_routing
 foreach corner $::flow_corners {
