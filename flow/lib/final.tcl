@@ -3,6 +3,19 @@ source flow/lib/report.tcl
 set ::clock_tree_built 1
 load_stage $::env(IN_ODB)
 set_propagated_clock [all_clocks]
+source flow/lib/vt_swap.tcl
+source $::env(BLOCK_DIR)/final.tcl
+
+# SLEW REPAIR
+# The timing ECO routes every net again after its slew repair, which can leave a few pins over the
+# limit (FP-21). Their drivers take a faster threshold voltage, which moves no wire, timed on the
+# ECO's extraction of these very wires.
+foreach corner $::flow_corners {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+set left [swap_slow_drivers $vt_swap_limit $vt_swap_margin $vt_swap_from $vt_swap_to $vt_swap_rounds \
+    $vt_swap_hold_floor $::env(OUT_DIR)/final_vt_swap.rpt]
+puts "final: [llength $left] pins over $vt_swap_limit ps of slew after the threshold-voltage swaps"
 
 # FILL
 # Only the plain fillers go in after routing. They carry nothing but the rails, where decap cells

@@ -137,13 +137,18 @@ $(ECO_DB): $(STAMPS)/eco.hash
 	@grep -E "^eco:|violation" $(LOGS)/eco.log | tail -3
 
 # FINAL DATABASE, NETLIST AND GDS
-FINAL_INPUTS = $(ECO_DB) $(SDC_FILES) constraints/interfaces.sdc flow/lib/open.tcl $(RC_FIT_INPUT) flow/lib/final.tcl flow/lib/report.tcl
+ECO_SPEF     = $(FLOW_DIR)/route/eco_after.spef
+FINAL_INPUTS = $(ECO_DB) $(ECO_SPEF) $(SDC_FILES) constraints/interfaces.sdc flow/lib/open.tcl $(RC_FIT_INPUT) flow/lib/final.tcl \
+    flow/lib/report.tcl flow/lib/vt_swap.tcl $(BLOCK_DIR)/final.tcl
+# The ECO writes its extraction of the final wires beside its database.
+$(ECO_SPEF): $(ECO_DB)
+
 $(STAMPS)/final.hash: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_INPUTS),THREADS=$(THREADS))
 
 $(FINAL_DB): $(STAMPS)/final.hash
 	@mkdir -p $(@D) $(LOGS)
-	OUT_DIR=$(@D) IN_ODB=$(ECO_DB) $(OPENROAD) flow/lib/final.tcl > $(LOGS)/final.log 2>&1 \
+	OUT_DIR=$(@D) IN_ODB=$(ECO_DB) ECO_SPEF=$(ECO_SPEF) $(OPENROAD) flow/lib/final.tcl > $(LOGS)/final.log 2>&1 \
 	    || { tail -20 $(LOGS)/final.log; exit 1; }
 	@cat $(@D)/final_summary.rpt $(@D)/final_units.rpt
 

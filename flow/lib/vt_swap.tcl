@@ -1,0 +1,73 @@
+# SLEW REPAIR BY THRESHOLD VOLTAGE ON THE ROUTED DATABASE
+# The last slew misses after routing are settled without moving a wire: the driver of each pin over
+# the limit is swapped for its twin of a faster threshold voltage, which has the same footprint and
+# pins. The timer must hold the routed design's extracted parasitics.
+
+# Pins whose slew is over limit_ps at any loaded corner, read from the timer's violator report.
+proc slew_violator_pins {limit_ps file} {
+    set_max_transition $limit_ps [current_design]
+    report_check_types -max_slew -violators -no_line_splits -digits 6 > $file
+    set pins {}
+    set stream [open $file]
+    while {[gets $stream line] >= 0} {
+        if {![string match "*VIOLATED*" $line]} continue
+        if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)\s*$} $line -> pin]} {
+            close $stream
+            error "slew_violator_pins: cannot read line '$line' of $file"
+        }
+        lappend pins $pin
+    }
+    close $stream
+    return [lsort -unique $pins]
+}
+
+# The master of the same function and size in the faster flavour, or nothing.
+proc faster_twin {master_name from to} {
+    if {![string match *_$from $master_name]} { return {} }
+    set twin [string range $master_name 0 end-[string length $from]]$to
+    set master [[ord::get_db] findMaster $twin]
+    return [expr {$master eq "NULL" ? {} : $master}]
+}
+
+# Swaps the drivers of pins over limit_ps (the limit less a margin) from flavour from to flavour to,
+# up to rounds times, and undoes a round whose swaps take hold below hold_floor_ps. Writes what it
+# did to file and returns the pins still over the limit.
+proc swap_slow_drivers {limit_ps margin_ps from to rounds hold_floor_ps file} {
+    set out [open $file w]
+    puts $out "# Drivers of pins over [expr {$limit_ps - $margin_ps}] ps of slew swapped from $from to $to."
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set pins [slew_violator_pins [expr {$limit_ps - $margin_ps}] $file.violators]
+        set swapped {}
+        foreach name $pins {
+            set pin [get_pins $name]
+            set net [get_nets -of_objects $pin]
+            foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                set inst [sta::sta_to_db_inst [$driver instance]]
+                if {[lsearch -exact [lmap pair $swapped {lindex $pair 0}] $inst] >= 0} continue
+                set old [[$inst getMaster] getName]
+                set twin [faster_twin $old $from $to]
+                if {$twin eq {}} {
+                    puts $out "round $round: [$inst getName] ($old) has no $to twin, left"
+                    continue
+                }
+                $inst swapMaster $twin
+                lappend swapped [list $inst $old]
+                puts $out "round $round: [$inst getName] $old -> [$twin getName] for $name"
+            }
+        }
+        if {![llength $swapped]} break
+        set hold [sta::worst_slack -min]
+        if {$hold < $hold_floor_ps} {
+            foreach pair $swapped {
+                lassign $pair inst old
+                $inst swapMaster [[ord::get_db] findMaster $old]
+            }
+            puts $out "round $round: undone, hold would be [format %.1f $hold] ps"
+            break
+        }
+    }
+    set left [slew_violator_pins $limit_ps $file.violators]
+    puts $out "pins over $limit_ps ps after the swaps: [llength $left]"
+    close $out
+    return $left
+}
