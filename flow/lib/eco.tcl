@@ -23,6 +23,20 @@ proc read_extraction {name} {
     }
 }
 
+# Destroys the wires of the given nets, special nets aside, and returns how many had wires.
+proc clear_wires {nets} {
+    set cleared 0
+    foreach net $nets {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    return $cleared
+}
+
 # BEFORE
 read_extraction eco_before
 report_stage eco_before $::env(UNITS)
@@ -51,16 +65,7 @@ puts "eco: $delayed buffers delay the clock of early port registers"
 # nets without wires, and a routed net whose guides reach only some of its pins also stops repair
 # (RSZ-0074 on net _029873_, run r19's second ECO), so every net loses its wires first and gets a new
 # global route. The detailed route below routes every net again along these routes in any case.
-set cleared_first 0
-foreach net [[block] getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared_first
-    }
-}
-puts "eco: wires of $cleared_first nets cleared before the global route"
+puts "eco: wires of [clear_wires [[block] getNets]] nets cleared before the global route"
 # It may end with a few gcells over capacity, which the detailed route judges, as below.
 # This start names no congestion report. When it did (run r17e), the incremental updates during repair
 # wrote a report under a stray name into the working folder, as if the router kept the name's
@@ -111,14 +116,7 @@ foreach inst [[block] getInsts] {
         dict set touched_nets [$net getName] $net
     }
 }
-set cleared 0
-dict for {name net} $touched_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-    }
-}
+set cleared [clear_wires [dict values $touched_nets]]
 puts "eco: $touched_insts instances added, resized or moved; [dict size $touched_nets] nets, $cleared of them had wires"
 # The touched nets' new global routes may leave a few gcells over capacity near the memories' pins,
 # where the hold buffers crowd (GRT-0116 in run r18's second ECO, 232 hold buffers). The detailed
@@ -129,19 +127,10 @@ global_connect
 # DETAILED ROUTE
 # The detailed router takes the nets that have guides and no wires, and this OpenROAD's router does
 # not route a few nets among kept wires cleanly: with the other nets' guides cleared, its first pass
-# on run r17 counted 2.7 million violations against their wires. So every net loses its wires and
-# keeps its guides, the touched nets with the new ones from the incremental global route, and the
-# whole design is routed again along them.
-set rerouted 0
-foreach net [[block] getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-    }
-}
-puts "eco: wires of $rerouted further nets cleared; every net is routed again along its guides"
+# on run r17 counted 2.7 million violations against their wires. So no net keeps its wires (all were
+# cleared before the global route; this clears any that came back), and the whole design is routed
+# again along the global routes.
+puts "eco: wires of [clear_wires [[block] getNets]] further nets cleared; every net is routed again along its guides"
 detailed_route -output_drc $::env(OUT_DIR)/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 save_stage eco
 
