@@ -81,15 +81,16 @@ First review of the plan
      - clock-tree and global-route stage reports, per macro group
      - measured on the routed runs: 1,264 in front of the macros in r15, 929 of them at the
        accumulator macros; 1,426 in r17e, 1,041 of them at the accumulator memories; 1,290 in
-       r18, 955 of them at the accumulator memories. Hold passes at +3.4 ps at FF in r18 (r17e:
-       -6.1 ps at two read-address pins of a capture register file; r15: -11.2 ps at the
-       accumulator's write registers, FP-3)
+       r18, 955 of them at the accumulator memories, and the same 1,290 in r19. Hold passes at
+       +3.4 ps at FF in r18 and +0.85 ps in r19 (r17e: -6.1 ps at two read-address pins of a
+       capture register file; r15: -11.2 ps at the accumulator's write registers, FP-3). In the
+       whole design r18 holds 9,946 hold buffers, 7,983 of them from the clock-tree stage
    * - DR-9
      - Single-point bumps on the thin M9 read 2.7% of static drop.
      - serious
      - Each bump is a 16 um pad fed along the M9 straps under it, on a 50 um grid per rail.
-     - sign-off ``ir`` on runs r15, r17e and r18
-     - passes in r18: VDD 2.44%, VSS 2.34%, with the M5 straps every 5 um per rail and crossing
+     - sign-off ``ir`` on runs r15, r17e, r18 and r19
+     - passes in r18 and r19: VDD 2.44%, VSS 2.34%, with the M5 straps every 5 um per rail and crossing
        the first row over each macro. r15 read VDD 2.36% and VSS 4.40% (FP-9); r17e, with the
        edge bumps counted, VSS 2.78% and VDD 4.20% (FP-13)
    * - DR-10
@@ -612,14 +613,16 @@ Findings of the runs that took the full RTL past placement (records r11 to r13).
      - fixed for timing in run r18; the full second route stays
    * - FP-16
      - Port skew of ``clk`` at SS is 52.8 ps against 50 ps at 2 of 292 port registers. The worst,
-       ``u_fft.first_high[22]`` on the FFT's gated datapath branch, is clocked at 339.7 ps against
-       the port registers' mean of 392.5 ps. At TT and FF the spread is 42.7 and 37.2 ps.
+       ``u_fft.first_high[22]`` on the FFT's gated datapath branch (the last flop of a scan
+       chain, so it drives ``scan_out[15]``), is clocked at 339.7 ps against the clock's mean
+       arrival at its registers of 392.5 ps. At TT and FF the spread is 42.7 and 37.2 ps.
      - serious
-     - Not fixed. The tree builder balances the gated branch against the whole tree, not the port
-       registers among themselves; a delay buffer on those registers' clock pins, inserted in the
-       ECO before repair, would bring them to the mean.
-     - sign-off ``clocks`` of run r18
-     - open (``signoff/pending``)
+     - The timing ECO finds the registers on port paths and, before repair, puts a BUFx2 on the
+       clock pin of each one clocked more than 30 ps before its clock's mean, at most three a
+       register (``flow/lib/port_skew.tcl``, commit 2973998). In run r19 it delayed three FFT
+       registers (-52.3, -51.4 and -45.4 ps) with five buffers, to -17.6, -16.7 and -27.5 ps.
+     - sign-off ``clocks`` of runs r18 and r19; ``eco_port_skew.rpt`` of run r19
+     - fixed: ``clk`` 31.4 ps at SS, 25.8 at TT and 23.6 at FF in run r19
    * - FP-17
      - Run r18's timing ECO stopped twice: with a 20 ps hold margin, 23 of 385 hold buffers at the
        accumulator memories' pins found no free site within 50 um across and 10 um up or down
@@ -664,3 +667,34 @@ Findings of the runs that took the full RTL past placement (records r11 to r13).
        the clock-tree stage.
      - clock-tree trial on run r18's placed database, compared with run r18's clock-tree stage
      - open
+   * - FP-20
+     - Run r19's timing ECO stopped twice on the clean clone's routes. Inserting the port-register
+       clock delays after ``global_route -start_incremental`` crashed in the legaliser's check of
+       macro positions (floating point exception in ``Opendp::pointOffMacro``); then
+       ``repair_design`` stopped with RSZ-0074 on net ``_029873_``, a routed net whose guides reach
+       one of its two pins. The global router routes only nets without wires, so such a net kept
+       its broken guides. Run r18's routes, which differ slightly (the detailed route does not
+       repeat exactly on 12 threads), had no such net.
+     - serious
+     - The clock delays go in before the global router starts (commit 7a81e06), and every net
+       loses its wires before the ECO's global route, so that every net gets a new global route
+       (commit 12146d8).
+     - run r19's three ECO attempts
+     - fixed: the third ECO ran through and routed with no violations
+   * - FP-21
+     - After run r19's ECO, 12 pins are over the 320 ps slew limit at SS (worst ``place8005/A``,
+       339.6 ps), 2 at TT and 1 at FF (``_191262_/A3``, 320.5 ps), in both modes. The ECO repairs
+       slew on the extraction of the first routes with a 10% margin, and then routes every net
+       again along new global routes of every net (FP-20), which moved some long nets enough to
+       undo that margin. Run r18's ECO kept the first global routes of the nets it did not touch
+       and ended with no slew miss.
+     - serious
+     - Partly addressed. The final stage swaps the driver of each pin over 310 ps from LVT to
+       SLVT, which moves no wire (commit 281df65). On run r19's ECO database, timed on the ECO's
+       extraction, it swapped the three drivers and left 6 pins over 320 ps at SS (worst
+       ``_191262_/A3``, 327.3 ps, was 336.2 ps), all on the 15-load net of ``place7849``, whose
+       slew is set by its wire. A wider slew margin in the ECO's repair, or a second repair of
+       slew on the extraction of the ECO's own routes, is still needed.
+     - sign-off ``electrical`` of run r19; ``final_vt_swap.rpt`` of a final stage on r19's ECO
+       database (not run through sign-off)
+     - open (``signoff/pending``)

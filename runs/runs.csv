@@ -18,3 +18,4 @@ r16,frozen RTL; RC fit and stage margins (clone of 4b1ad79),groute,+19.4,0.0,+2.
 r17,frozen RTL; tree without obstruction handling and slew margin (clone of 49461c4),route (sign-off stopped for the ECO),-38.6,-137.2,-25.8,1 gcell in the first global route,,14235.6,129026,305.21 x 203.58,r17_eco.rst
 r17e,frozen RTL; r17 routed database with the timing ECO (clone of daff592),signoff (whole run: FAIL),-34.8,-94.0,-6.1,1 gcell in the ECO global route,0,14235.6,129349,305.21 x 203.58,r17_eco.rst
 r18,frozen RTL; M5 straps at 5 um, macro grid halo 0.5 um, fanout limit 32, ECO margins (clone of dec8bc3; ECO at 983fa83),signoff (whole run: FAIL on port skew only),+22.4,0.0,+3.4,none at global route; allowed in the ECO incremental route,0,14235.6,130157,305.21 x 203.58,r18_grid_fanout.rst
+r19,frozen RTL; clean clone of b729bd0 through every stage; ECO port-register clock delays and new global routes of every net (ECO at 12146d8),signoff (whole run: FAIL on slew only),+21.3,0.0,+0.85,none at global route; allowed in the ECO global route,0,14235.6,130140,305.21 x 203.58,r19_clean_clone.rst

@@ -98,7 +98,9 @@ Clocking
   slew at TT fell from 83.1 ps (run r15) to 29.9 ps (run r17e). Some buffers now sit on memory
   edges; the drop there was the grid's doing (FP-13) and passes since run r18.
 - The port registers of ``clk`` spread 52.8 ps from their mean at SS in run r18, against 50 ps: the
-  tree does not balance the FFT's gated branch to the other port registers (FP-16).
+  tree does not balance the FFT's gated branch to the other port registers (FP-16). Since commit
+  2973998 the timing ECO delays each port register clocked more than 30 ps before its clock's mean
+  with buffers on its clock pin (``flow/lib/port_skew.tcl``); run r19 reads 31.4 ps at SS.
 - Clock gates are ``ICGx1`` cells with the test enable on ``scan_en``.
 - Crossings between the three clocks are bounded by ``set_max_delay -ignore_clock_latency`` of one
   destination period with a false path for hold.
@@ -158,9 +160,21 @@ setup slack to the next stage over the 1,000 worst endpoints (``make check-margi
      - 42.5 to the extraction of the detailed routes (78.5 at most)
      - r18
      - 75
+   * - Placement (r19)
+     - 84.8 to the clock tree (133.8 at most)
+     - r19
+     - 140
+   * - Clock tree (r19)
+     - 23.6 to global route (68.3 at most)
+     - r19
+     - 70
+   * - Global route (r19)
+     - 45.0 to the extraction of the detailed routes (83.8 at most)
+     - r19
+     - 75
 
-The losses of r13 and r15 were measured with the kit's RC figures, those of r17e and r18 with the
-block's own fit. In run r18 every margin covers its loss. Placement with its 140 ps margin
+The losses of r13 and r15 were measured with the kit's RC figures, those of r17e, r18 and r19 with
+the block's own fit. In runs r18 and r19 every margin covers its loss. Placement with its 140 ps margin
 cost 241 instances and 0.1% of area in a trial through the clock tree.
 
 What detailed routing loses beyond the global-route margin is repaired by the timing ECO on the
@@ -187,6 +201,14 @@ capacity (it stopped the second ECO of run r18 with GRT-0116); the detailed rout
 routes every net again and reports what remains. In run r18 the ECO took the extracted routed
 design from +3.4 ps setup and -4.8 ps hold to +44.9 ps on the repaired endpoints with 840 hold
 buffers, and sign-off read +22.4 ps and +3.4 ps after the second route.
+Since commit 12146d8 the ECO first delays early port registers' clocks (FP-16), then clears every
+net's wires and routes every net globally afresh, since a routed net whose guides reached only one
+of its pins stopped repair (RSZ-0074, FP-20). In run r19 that gave setup +21.3 ps and hold
++0.85 ps at sign-off, but the new global routes moved three long nets enough that 12 pins ended over
+the slew limit at SS, above the 10% slew margin of the repair on the first routes (FP-21). The
+final stage then swaps the drivers of pins over 310 ps from LVT to SLVT, which moves no wire; on
+r19's routed database that left 6 of the 12 pins over 320 ps (worst 327.3 ps), so the ECO's own
+slew margin has to grow as well.
 
 Repair in the flow holds a fanout limit of 32 (``MAX_FANOUT``), which the sign-off constraints do not
 carry. Without it, placement repair hung up to 120 scan-enable loads on one buffer (FP-14).

@@ -12,7 +12,7 @@ It is hardened flat, with 18 SRAM macros, and is the first block built with our 
 
 ![Routed design](runs/layout.png)
 
-The picture is the routed design of run r18 (`runs/runs.csv`): the accumulator columns along the
+The picture is the routed design of run r19 (`runs/runs.csv`): the accumulator columns along the
 south edge, the spectra, solution, FFT and twiddle memories in the north row, the capture register
 files as two facing pairs on the east side above the PLL keep-out (hatched, south-east), the filter
 and APB logic to the west. Grey cells are buffers and hold delay cells added by the flow; fillers
@@ -20,45 +20,50 @@ are not drawn.
 
 ## Targets and results
 
-The design is **not signed off**. The latest whole `signoff run` (run r18, flow at commit dec8bc3
-with the ECO of 983fa83, sign-off at 1f4e4ee, on the frozen RTL) ends in SIGNOFF FAIL with 27
-checks passing and one item failing: the port skew of `clk` at SS is 52.8 ps against 50 ps at 2 of
-292 port registers (FP-16). It stands in `signoff/pending` with its figure, so the same layout
-would now read SIGNOFF OPEN, not PASS. Setup, hold, slew, IR drop, DRC, routing, LVS and the rest
-pass. Figures on SRAM timing rest on the macros' typical-only views and are estimates.
+The design is **not signed off**. The latest whole `signoff run` (run r19: a clean clone built
+every stage from the technology set-up to GDS; flow at commit 12146d8, sign-off on that build, on the
+frozen RTL) ends in SIGNOFF FAIL with 27 checks passing and one failing: 12 pins on three nets are
+over the 320 ps slew limit at SS (worst 339.6 ps), 2 at TT and 1 at FF, in both modes (FP-21). They
+stand in `signoff/pending` with their figures, so the same layout would now read SIGNOFF OPEN, not
+PASS. Setup, hold, port skew, IR drop, DRC, routing, LVS and the rest pass. Figures on SRAM timing
+rest on the macros' typical-only views and are estimates. Commit 281df65 adds a threshold-voltage
+swap of those nets' drivers to the final stage, which halves the misses on r19's database but does
+not clear them; it has not run through sign-off.
 
 | Target (specification's requirements) | Limit | Result | Run, commit |
 |---|---|---|---|
-| Capture pair, transformed and accumulated | 10,000 cycles | 8,928 cycles | r18 sign-off bench, 25f805f RTL |
-| Solve and refit of 64 bins | 20,000 cycles | 17,992 cycles (includes the wait for the block boundary) | r18 sign-off bench |
-| Transmit-to-DAC latency, fixed | 8 cycles | 7 at every word | r18 sign-off bench |
-| Bench runs, coverage, mutants | all pass; 90%; 26 of 30 and 14 of 20 | pass; 99.7% lines, 98.7% branches; 27 of 30 and 16 of 20 | r18 sign-off |
-| Gate-level bench on the synthesized and final netlists, equivalence, LVS | pass | pass (LVS traces the GDS metal to the cells' pins, since the kit has no LVS deck; antenna is not judged, since the kit has no antenna rules) | r18 sign-off |
-| Setup at 1.0 GHz, SS, extracted | >= 0 | +22.4 ps in both modes (r17e: -34.8 ps) | r18 sign-off, dec8bc3 flow, 983fa83 ECO |
-| Hold, FF, extracted | >= 0 | +3.4 ps in both modes (r17e: -6.1 ps) | r18 sign-off |
-| Slew, 320 ps; capacitance | none over | none over; worst slew 289 ps at SS (r17e: 463 pins over) | r18 sign-off |
-| Clock slew at TT, 60 ps | none over | 30.5 ps | r18 sign-off |
-| Port skew at port registers, 50 ps for `clk` and `obs_clk` | none over | **`clk` 52.8 ps at SS**, 2 of 292 port registers (FP-16); 42.7 ps at TT, 37.2 ps at FF; `obs_clk` 6.7 ps | r18 sign-off |
-| Static IR drop per rail | 2.5% | VDD 2.44%, VSS 2.34% (r17e: 4.20% and 2.78%; DR-9, FP-9, FP-13) | r18 sign-off |
-| DRC (kit deck) and routing rules | none | none | r18 sign-off |
-| Power on the bench's workload | | 160.3 mW | r18 sign-off |
-| Instances | about 50,000 | 110,868 cells synthesized (14,236 um2), 130,157 after the timing ECO | r18 |
-| Starting utilization, cells and macros over the core less the keep-out | 52% | 52.40%, core 305.21 x 203.58 um (1.5:1); 57.47% final | r18, `make check-utilization` |
-| SLVT share | 25% of cells | 0.80% of cells | r18, `make check-vt` |
+| Capture pair, transformed and accumulated | 10,000 cycles | 8,928 cycles | r19 sign-off bench, 25f805f RTL |
+| Solve and refit of 64 bins | 20,000 cycles | 17,992 cycles (includes the wait for the block boundary) | r19 sign-off bench |
+| Transmit-to-DAC latency, fixed | 8 cycles | 7 at every word | r19 sign-off bench |
+| Bench runs, coverage, mutants | all pass; 90%; 26 of 30 and 14 of 20 | pass; 99.7% lines, 98.7% branches; 27 of 30 and 16 of 20 | r19 sign-off |
+| Gate-level bench on the synthesized and final netlists, equivalence, LVS | pass | pass (LVS traces the GDS metal to the cells' pins, since the kit has no LVS deck; antenna is not judged, since the kit has no antenna rules) | r19 sign-off |
+| Setup at 1.0 GHz, SS, extracted | >= 0 | +21.3 ps in both modes (r18: +22.4 ps) | r19 sign-off, 12146d8 flow |
+| Hold, FF, extracted | >= 0 | +0.85 ps in both modes (r18: +3.4 ps) | r19 sign-off |
+| Slew, 320 ps; capacitance | none over | **12 pins over at SS** (worst 339.6 ps), 2 at TT, 1 at FF, on three nets (FP-21); no capacitance miss (r18: none over) | r19 sign-off |
+| Clock slew at TT, 60 ps | none over | 30.4 ps | r19 sign-off |
+| Port skew at port registers, 50 ps for `clk` and `obs_clk` | none over | `clk` 31.4 ps at SS, 25.8 at TT, 23.6 at FF (r18: 52.8 ps at SS, FP-16); `obs_clk` at most 7.3 ps | r19 sign-off |
+| Static IR drop per rail | 2.5% | VDD 2.44%, VSS 2.34% (DR-9, FP-9, FP-13) | r19 sign-off |
+| DRC (kit deck) and routing rules | none | none | r19 sign-off |
+| Power on the bench's workload | | 160.4 mW | r19 sign-off |
+| Instances | about 50,000 | 110,868 cells synthesized (14,236 um2), 130,140 after the timing ECO, of them about 9,900 hold buffers | r19 |
+| Starting utilization, cells and macros over the core less the keep-out | 52% | 52.40%, core 305.21 x 203.58 um (1.5:1); 57.47% final | r19, `make check-utilization` |
+| SLVT share | 25% of cells | 0.80% of cells | r19, `make check-vt` |
 | Keep-out 1/5 x 1/3, south-east, no rows and no M1-M7 | | no rows, instances or M1-M7 shapes | `make check-floorplan` in CI |
-| Scan chains, one domain each, at most 600 flops | | 16,467 flops in 30 chains, longest 582; all 30 shifted in the routed netlist | r18 |
-| Hold delay cells in front of the macros (DR-8) | counted per group | 1,290, 955 of them at the accumulator memories | r18 |
-| Requirement 5: per-layer capacitance within 5%, slack of 1,000 worst endpoints within 15 ps | | capacitance within 3.3% on every layer (M2 to M7, fit from r15); **458 endpoints off by more than 15 ps** (r17e: 603) | r18, `make check-rc` |
-| Requirement 6: stage margins cover the 95th-percentile loss | | placement 140 ps against 84.8, clock tree 70 against 23.7, global route 75 against 42.5 | r18, `make check-margins` |
-| Own checks on the final layout: utilization, SLVT, clock slew, reset and scan simulation | pass | pass | r18 |
+| Scan chains, one domain each, at most 600 flops | | 16,467 flops in 30 chains, longest 582; all 30 shifted in the routed netlist (646 shift clocks) | r19 |
+| Hold delay cells in front of the macros (DR-8) | counted per group | 1,290, 955 of them at the accumulator memories | r19 |
+| Requirement 5: per-layer capacitance within 5%, slack of 1,000 worst endpoints within 15 ps | | capacitance within 2.4% on every layer (M2 to M7, fit from r15); **674 endpoints off by more than 15 ps** (r18: 458), at most 80.1 ps (FP-18) | r19, `make check-rc` |
+| Requirement 6: stage margins cover the 95th-percentile loss | | placement 140 ps against 84.8, clock tree 70 against 23.6, global route 75 against 45.0 | r19, `make check-margins` |
+| Own checks on the final layout: utilization, SLVT, clock slew, reset and scan simulation | pass | pass | r19 |
 
-The bench, coverage and mutant figures are from the whole sign-off run of r18 on the frozen RTL
-(25f805f); the flow figures from the runs named, recorded in `runs/` (`runs/r18_grid_fanout.rst`).
-The main figures of r18 are in `runs/signoff.csv`, written by `make signoff SIGNOFF_FLAGS=--record`.
-Run r18 ran the flow of commit dec8bc3 through detailed route; its timing ECO stopped twice and ran
-a third time at commit 983fa83 (legalisation range and hold margin, then an incremental global
-route that may end congested), and the sign-off run used commit 1f4e4ee, which only empties the
-pending list. The flow has not changed since 983fa83.
+The bench, coverage and mutant figures are from the whole sign-off run of r19 on the frozen RTL
+(25f805f); the flow figures from the runs named, recorded in `runs/` (`runs/r19_clean_clone.rst`).
+The main figures of r19 are in `runs/signoff.csv`, written by `make signoff SIGNOFF_FLAGS=--record`.
+Run r19 cloned commit b729bd0 into an empty folder and built every stage there; after placement it
+was pulled to 2973998 (the ECO's port-register clock delays and an empty pending list), and its
+timing ECO stopped twice and ran a third time at 12146d8 (FP-20). Synthesis, floorplan, placement
+and clock tree came out byte for byte as in r18. The hold-buffer count (about 9,900, 7,983 of them
+from the clock-tree stage) is counted in the databases of run r18, whose stages up to the ECO r19
+repeats.
 
 ## What is closed and what is open
 
@@ -72,48 +77,58 @@ Closed:
 - RTL freeze at commit 25f805f (named in `doc/plan.rst`). Later RTL changes need a reason from a
   report, a review finding or a failing test.
 - The flow library from synthesis to GDS and the hand-off views, run through on the frozen RTL
-  (runs r15, r17e and r18): scan chains by location, clock trees for the three clocks with the SDC read
-  again after the tree, global and detailed routing, a timing ECO on the routed database, fill,
-  GDS, views. Macros stand on their pins' tracks (FP-6) and the floorplan check fails on a macro
+  (runs r15, r17e, r18 and r19, the last from a clean clone through every stage): scan chains by
+  location, clock trees for the three clocks with the SDC read again after the tree, global and
+  detailed routing, a timing ECO on the routed database, fill, GDS, views. Macros stand on their pins' tracks (FP-6) and the floorplan check fails on a macro
   pin off its tracks.
 - `make signoff` runs the sign-off command whole with the project's own checks, and passes only
-  on SIGNOFF PASS. Its whole runs are r15, r17e and r18, with every miss in `signoff/pending`.
+  on SIGNOFF PASS. Its whole runs are r15, r17e, r18 and r19, with every miss in `signoff/pending`.
 - The project's own checks, each seen to fail once on a damaged input (`make own-checks-fault`):
   utilization, SLVT share, clock slew and insertion delay, the four-state reset simulation and the
   scan shift simulation.
 - DRC and routing rules are clean since the grid's seven-row via stacks (FP-10) and the gap between
-  the stacked memories (FP-8); the block-wide tie nets are gone (FP-12); clock slew at TT is 30.5 ps
-  since the tree is built without obstruction handling (runs r17e and r18).
-- Timing, slew and IR drop pass at sign-off (run r18): setup +22.4 ps at SS and hold +3.4 ps at FF
-  in both modes, after the timing ECO, whose repair survived its second detailed route (FP-11,
-  FP-15); no pin over the slew limit since the flow's fanout limit of 32 (FP-14) and the ECO's
-  slew repair; VDD 2.44% and VSS 2.34% since the core's M5 straps stand every 5 um per rail and
+  the stacked memories (FP-8); the block-wide tie nets are gone (FP-12); clock slew at TT is 30.4 ps
+  since the tree is built without obstruction handling (runs r17e to r19).
+- Timing and IR drop pass at sign-off (runs r18 and r19): setup +21.3 ps at SS and hold +0.85 ps at
+  FF in both modes in r19, after the timing ECO, whose repair survives its second detailed route
+  (FP-11, FP-15); VDD 2.44% and VSS 2.34% since the core's M5 straps stand every 5 um per rail and
   cross the first row's rail over each macro (FP-9, FP-13, DR-9).
+- Port skew passes at every corner since the ECO delays the clock of each port register clocked
+  more than 30 ps before its clock's mean (run r19: `clk` 31.4 ps at SS, where r18 read 52.8 ps;
+  FP-16). The ECO starts the global router only after those buffers, and clears every net's wires
+  before its global route, since a routed net with broken guides stopped repair (FP-20).
 - Requirement 5's fit: `flow/precorrector/rc_fit.tcl`, written by `make rc-fit` from r15's
   extraction, is read wherever the flow estimates parasitics. Requirement 6's margins are written in
   `flow/precorrector/margins.tcl` and placement, clock tree and global route repair to them; in
-  run r18 each margin covers its measured 95th-percentile loss (`make check-margins`).
+  run r19 each margin covers its measured 95th-percentile loss (`make check-margins`).
 
 Open:
 
-- Port skew: the `clk` port registers' clock arrivals spread 52.8 ps from their mean at SS, against
-  50 ps, at 2 of 292 registers; the worst is `u_fft.first_high[22]` on the FFT's gated datapath
-  branch, 53 ps early (FP-16). It passes at TT and FF. The tree needs these registers balanced to
-  the other port registers, for example a delay buffer on their clock pins in the ECO.
-- The timing ECO routes the whole design again (about 55 minutes, 47 GB): routing only the touched
+- Slew at sign-off (run r19): 12 pins over 320 ps at SS (worst 339.6 ps), 2 at TT and 1 at FF, in
+  both modes, all on three nets driven by LVT cells (FP-21). The ECO repairs slew on the first
+  routes' extraction and then routes every net along new global routes, which undid its 10% margin
+  on these nets; run r18, whose ECO kept the first global routes, had none. The final stage now
+  swaps the drivers of such pins to SLVT, which moves no wire (commit 281df65); on r19's
+  routed database it swapped three drivers and left 6 pins over 320 ps at SS (worst 327.3 ps, on
+  the 15-load net), so a wider slew margin in the ECO is needed too. It has not run through
+  sign-off.
+- Hold at FF passes by 0.85 ps only (run r19, an accumulator memory's write data).
+- The timing ECO routes the whole design again (about 63 minutes, 48 GB): routing only the touched
   nets among the kept wires failed in this OpenROAD (2.7 million violations in the first pass). Its
-  incremental global route may end congested; the detailed route after it ended with no violations
-  in run r18.
+  global routes may end congested; the detailed route after them ended with no violations in runs
+  r18 and r19.
 - IR drop passes with little room: VDD 2.44% at a capture register file on the east edge, VSS 2.34%
   at the twiddle memory, against 2.5%.
-- Requirement 5 fails on slack: 458 of the 1,000 worst endpoints differ by more than 15 ps between
-  the fitted estimate and the extraction (r17e: 603), though each layer's capacitance is within
-  3.3%; the largest difference, 85.4 ps, is on the solver's operand read. The likely cause, not yet
-  traced net by net, is that the estimate follows the global routes and cannot see the detailed
-  router's detours on long nets.
-- The clock trees keep the SRAMs on the tree builder's macro branch, since hanging them on the
-  register tree needed seven times the hold buffers (run r10). The tree of `clk` spreads its
-  register and macro clock pins over 184 ps at SS (335 to 519 ps, run r18).
+- Requirement 5 fails on slack: 674 of the 1,000 worst endpoints differ by more than 15 ps between
+  the fitted estimate and the extraction in run r19 (r18: 458), though each layer's capacitance is
+  within 2.4%. The estimate errs by net, not by layer: it gives nets with one load 9.4% more wire
+  capacitance than the extraction and nets with 9 to 32 loads 11 to 14% less (`make rc-by-fanout`
+  on r18, FP-18), and the worst paths run through the latter. A per-layer fit cannot correct both.
+- The clock trees keep the SRAMs on the tree builder's macro branch rather than on the register
+  tree. Run r10's reason (seven times the hold buffers) no longer holds at the
+  clock-tree stage: with the present tree settings, SRAM clock pins joined to their enable
+  registers' leaf nets gave 1,359 hold buffers in front of the macros against 1,290 (FP-19). It
+  has not been judged on extracted routes, which takes a full run from the clock tree.
 - Algorithm findings without a fix: narrowband traffic is corrected only partly (R4-2, R5-2), a
   periodic test tone can align a capture pair a tone period off (R6-1), the observation clock must
   be frequency-locked (S2-4, R3-2), and a gain error with a residual delay near half a sample is
@@ -133,12 +148,12 @@ make model-vectors # regenerate the bench's expected results (after an RTL timin
 make gds           # synthesis through detailed route, the timing ECO, final database and GDS into build/flow
 make views         # hand-off views into build/views
 make signoff       # everything above, the whole sign-off run and the project's own checks
+make rc-by-fanout  # report: wire capacitance by loads per net, extraction against estimate
 ```
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
 
-`make test` from a clean clone with an empty HOME (`.ci/run`) passed at commit 0c03c18 in 38
-minutes; the later commits change only documents.
+`make test` from a clean clone with an empty HOME (`.ci/run`) @@CI@@.
 
 ## Layout of the repository
 
