@@ -114,7 +114,8 @@ Every other check passes, among them (figures from the run's report):
   (r18: 52.8 ps at SS, FP-16); ``obs_clk`` at most 7.3 ps; clock slew at TT 30.4 ps; clock skew of ``clk``
   105.8 ps.
 - ``slack``: setup +21.3 ps at SS and hold +0.85 ps at FF, in both modes (r18: +22.4 and +3.4 ps).
-  The hold figure leaves almost no room.
+  The hold figure, between two write-data registers in front of an accumulator memory, leaves
+  almost no room.
 - ``ir``: VDD 2.44% (17.1 mV) and VSS 2.34% (16.3 mV) against 2.5%, as in r18.
 - ``drc``, ``routing``, ``lvs``, ``equiv``, ``gatesim``, ``bench``, ``coverage`` (99.7% of lines,
   98.7% of branches), ``mutants``, ``crossings``, ``power`` (160.4 mW), ``grid``, ``macros``,

@@ -61,7 +61,10 @@ The main figures of r19 are in `runs/signoff.csv`, written by `make signoff SIGN
 Run r19 cloned commit b729bd0 into an empty folder and built every stage there; after placement it
 was pulled to 2973998 (the ECO's port-register clock delays and an empty pending list), and its
 timing ECO stopped twice and ran a third time at 12146d8 (FP-20). Synthesis, floorplan, placement
-and clock tree came out byte for byte as in r18. The hold-buffer count (about 9,900, 7,983 of them
+and clock tree came out byte for byte as in r18. Since r19 the flow has changed in two commits:
+281df65 adds the final stage's threshold-voltage swap (FP-21), and 0a65543 gathers the ECO's three
+wire-clearing loops into one procedure without changing what it does; neither has run through
+sign-off. The hold-buffer count (about 9,900, 7,983 of them
 from the clock-tree stage) is counted in the databases of run r18, whose stages up to the ECO r19
 repeats.
 
@@ -112,7 +115,8 @@ Open:
   routed database it swapped three drivers and left 6 pins over 320 ps at SS (worst 327.3 ps, on
   the 15-load net), so a wider slew margin in the ECO is needed too. It has not run through
   sign-off.
-- Hold at FF passes by 0.85 ps only (run r19, an accumulator memory's write data).
+- Hold at FF passes by 0.85 ps only (run r19, between two write-data registers in front of an
+  accumulator memory).
 - The timing ECO routes the whole design again (about 63 minutes, 48 GB): routing only the touched
   nets among the kept wires failed in this OpenROAD (2.7 million violations in the first pass). Its
   global routes may end congested; the detailed route after them ended with no violations in runs
