@@ -693,8 +693,12 @@ Findings of the runs that took the full RTL past placement (records r11 to r13).
        SLVT, which moves no wire (commit 281df65). On run r19's ECO database, timed on the ECO's
        extraction, it swapped the three drivers and left 6 pins over 320 ps at SS (worst
        ``_191262_/A3``, 327.3 ps, was 336.2 ps), all on the 15-load net of ``place7849``, whose
-       slew is set by its wire. A wider slew margin in the ECO's repair, or a second repair of
-       slew on the extraction of the ECO's own routes, is still needed.
+       slew is set by its wire. On the first routes' extraction, where the ECO repaired slew,
+       these twelve pins read 162 to 250 ps; after the ECO's routes 320 to 340 ps (``_191262_/A3``
+       172 to 336 ps), so no practical slew margin covers the change. Still needed: keeping the
+       first global routes of the nets that the ECO does not touch (as in run r18) and routing
+       afresh only the nets whose guides miss pins, or a second repair of slew on the extraction
+       of the ECO's own routes.
      - sign-off ``electrical`` of run r19; ``final_vt_swap.rpt`` of a final stage on r19's ECO
        database (not run through sign-off)
      - open (``signoff/pending``)

@@ -155,6 +155,8 @@ What it decided
 A clean clone builds every stage to GDS and through the whole sign-off run, and the stages up to
 the clock tree repeat byte for byte. The ECO's clock delays brought the port skew under its limit
 at every corner (FP-16). Routing every net along new global routes, which the ECO needed against a
-net with broken guides (FP-20), moved a few long nets over the slew limit (FP-21): the ECO's slew
-margin, or a second slew repair after its route, is the next change, and the hold margin of
-0.85 ps at FF leaves the next run no room to lose.
+net with broken guides (FP-20), moved a few long nets over the slew limit (FP-21): the twelve pins
+read 162 to 250 ps on the first routes, where the ECO repaired slew, and 320 to 340 ps after its
+route, so no practical slew margin covers it. Keeping the first global routes of the nets that the
+ECO does not touch, and routing afresh only nets whose guides miss pins, is the next change; the
+hold margin of 0.85 ps at FF leaves the next run no room to lose.

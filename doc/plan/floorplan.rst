@@ -207,8 +207,10 @@ of its pins stopped repair (RSZ-0074, FP-20). In run r19 that gave setup +21.3 p
 +0.85 ps at sign-off, but the new global routes moved three long nets enough that 12 pins ended over
 the slew limit at SS, above the 10% slew margin of the repair on the first routes (FP-21). The
 final stage then swaps the drivers of pins over 310 ps from LVT to SLVT, which moves no wire; on
-r19's routed database that left 6 of the 12 pins over 320 ps (worst 327.3 ps), so the ECO's own
-slew margin has to grow as well.
+r19's routed database that left 6 of the 12 pins over 320 ps (worst 327.3 ps). The twelve pins read
+162 to 250 ps on the first routes, so no slew margin in the ECO covers the change; the ECO should
+keep the first global routes of the nets it does not touch and route afresh only the nets whose
+guides miss pins.
 
 Repair in the flow holds a fanout limit of 32 (``MAX_FANOUT``), which the sign-off constraints do not
 carry. Without it, placement repair hung up to 120 scan-enable loads on one buffer (FP-14).

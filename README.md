@@ -113,7 +113,9 @@ Open:
   on these nets; run r18, whose ECO kept the first global routes, had none. The final stage now
   swaps the drivers of such pins to SLVT, which moves no wire (commit 281df65); on r19's
   routed database it swapped three drivers and left 6 pins over 320 ps at SS (worst 327.3 ps, on
-  the 15-load net), so a wider slew margin in the ECO is needed too. It has not run through
+  the 15-load net). On the first routes these pins read 162 to 250 ps, so no practical slew
+  margin covers the change: the ECO should keep the first global routes of the nets it does not
+  touch, as in r18, and route afresh only nets whose guides miss pins. It has not run through
   sign-off.
 - Hold at FF passes by 0.85 ps only (run r19, between two write-data registers in front of an
   accumulator memory).
