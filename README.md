@@ -159,7 +159,9 @@ make rc-by-fanout  # report: wire capacitance by loads per net, extraction again
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
 
-`make test` from a clean clone with an empty HOME (`.ci/run`) @@CI@@.
+`make test` from a clean clone with an empty HOME (`.ci/run`) passed at commit 12146d8 in 37
+minutes; the later commits change the final stage, the ECO's wire-clearing code and documents,
+none of which `make test` runs.
 
 ## Layout of the repository
 
