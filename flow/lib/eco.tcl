@@ -73,6 +73,15 @@ puts "eco: wires of [clear_wires [[block] getNets]] nets cleared before the glob
 global_route -congestion_iterations 50 -allow_congestion
 global_route -start_incremental
 estimate_parasitics -global_routing
+
+# New global routes of nets that repair leaves alone can take lower layers than the first ones, and
+# long nets then come out slower than on the first routes' extraction (FP-21, run r19: 172 to 336 ps at
+# one pin). So slew is repaired on these routes first, with the global-route stage's margin.
+repair_design -slew_margin $route_slew_margin -verbose
+
+# The extraction then stands for every net but those that this repair changed, which keep their old
+# wire without the loads that moved to new buffers (STA-1651 for each such load), a pessimistic view
+# until repair touches them again.
 foreach corner $::flow_corners {
     read_spef -corner $corner $::env(OUT_DIR)/eco_before.spef
 }
