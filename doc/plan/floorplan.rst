@@ -89,16 +89,10 @@ below, run r18 reads VDD 2.44% and VSS 2.34%.
 Clocking
 ~~~~~~~~
 
-- Three clock trees, one per clock port. Each SRAM clock pin hangs on the leaf net of the register
-  that drives the macro's enable (chip enable, or write and read enable of the capture register
-  files), so the macro takes its clock with the slice registers that launch into it. The pins leave
-  their nets while the tree is built and join those leaf nets afterwards, and the clock-tree stage
-  lists each join in ``cts_macro_clocks.rpt``.
-- Up to run r19 the SRAMs stood on the tree builder's own macro branch, balanced against the whole
-  tree. Run r10 had hung them on the register tree as plain sinks and needed 2,210 hold buffers
-  where the macro branch took 313 (run r09, placement parasitics only). With the present tree
-  settings the joined pins need 1,359 hold buffers in front of the macros against 1,290 on the
-  macro branch at the clock-tree stage (FP-19).
+- Three clock trees, one per clock port, with the SRAMs on the tree builder's own macro branch.
+  Hanging the SRAMs on the register tree instead (run r10) needed 2,210 hold buffers and still
+  missed hold by 9.5 ps, where the macro branch took 313 buffers and met hold by 4.6 ps (run r09,
+  placement parasitics only).
 - The tree is built without the tree builder's obstruction handling, which had moved the leaf
   buffers of registers in a channel between memories to the far edge of the memory bank; clock
   slew at TT fell from 83.1 ps (run r15) to 29.9 ps (run r17e). Some buffers now sit on memory

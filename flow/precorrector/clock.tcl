@@ -10,8 +10,3 @@ set clock_tree_buffers [lsearch -all -inline -not $clock_buffers *f_ASAP7*]
 # at its sinks and the legaliser takes it to the nearest row. On run r16's placement the farthest sink
 # of those leaves stood up to 104 um from its buffer before and up to 60 um after, most within 15 um.
 set clock_tree_flags {-no_obstruction_aware}
-
-# SRAMs on the register tree. Each macro clock pin hangs on the leaf of the register that drives the
-# macro's enable, so the macro is clocked with the slice registers that launch into it rather than
-# balanced against the whole tree on a macro branch of its own.
-set macro_clock_enables {clk ce_in wclk wen_in rclk ren_in}
