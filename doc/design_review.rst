@@ -662,10 +662,17 @@ Findings of the runs that took the full RTL past placement (records r11 to r13).
        after the clock-tree stage's repair (placement parasitics). Hold before that repair was
        -103.5 ps at an accumulator memory's write data.
      - serious
-     - Not adopted yet: the register tree has not been judged on extracted routes, which takes a
-       full run from the clock tree (about four hours). The plan's reason (r10) no longer holds at
-       the clock-tree stage.
-     - clock-tree trial on run r18's placed database, compared with run r18's clock-tree stage
+     - Not adopted yet. Joining each pin to its enable register's leaf (commit ac72a25, run r20)
+       broke clock-pin slew (CJ-1) and was taken out. In a trial on run r19's placed database,
+       joining each pin to the register leaf of its own clock whose buffer stands nearest gave 604
+       hold buffers in front of the macros, setup +15.1 ps and hold +6.5 ps after the clock-tree
+       stage's repair, and 126,595 instances. The two ``rclk`` pins of capture bank 1 stand 37 to
+       39 um from their leaf and read 67.3 ps at SS there; with a BUFx8 beside each pin more than
+       25 um from its leaf they read about 36 ps, and no macro clock pin reads over 46.4 ps at SS
+       (placement parasitics, buffers added after the stage's repair). It needs a full run from
+       the clock tree (about four and a half hours with sign-off).
+     - clock-tree trials on run r18's and run r19's placed databases; review of run r20's clock tree
+       (CJ-1 to CJ-9)
      - open
    * - FP-20
      - Run r19's timing ECO stopped twice on the clean clone's routes. Inserting the port-register
@@ -689,16 +696,130 @@ Findings of the runs that took the full RTL past placement (records r11 to r13).
        undo that margin. Run r18's ECO kept the first global routes of the nets it did not touch
        and ended with no slew miss.
      - serious
-     - Partly addressed. The final stage swaps the driver of each pin over 310 ps from LVT to
-       SLVT, which moves no wire (commit 281df65). On run r19's ECO database, timed on the ECO's
-       extraction, it swapped the three drivers and left 6 pins over 320 ps at SS (worst
-       ``_191262_/A3``, 327.3 ps, was 336.2 ps), all on the 15-load net of ``place7849``, whose
-       slew is set by its wire. On the first routes' extraction, where the ECO repaired slew,
-       these twelve pins read 162 to 250 ps; after the ECO's routes 320 to 340 ps (``_191262_/A3``
-       172 to 336 ps), so no practical slew margin covers the change. Still needed: keeping the
-       first global routes of the nets that the ECO does not touch (as in run r18) and routing
-       afresh only the nets whose guides miss pins, or a second repair of slew on the extraction
-       of the ECO's own routes.
-     - sign-off ``electrical`` of run r19; ``final_vt_swap.rpt`` of a final stage on r19's ECO
-       database (not run through sign-off)
-     - open (``signoff/pending``)
+     - The ECO repairs slew on the estimates of its own global routes first, with the global
+       route stage's 20% margin, and then on the first routes' extraction (commit b8baade). On run
+       r19's routed database this brought the pins over 256 ps on the new routes' estimates from
+       127 to 2. The final stage also swaps the driver of each pin over 310 ps from LVT to SLVT,
+       which moves no wire (commit 281df65); in run r21 it swapped one. Run r21 ends with no pin
+       over 320 ps, the worst at 310.2 ps at SS.
+     - sign-off ``electrical`` of runs r19 and r21
+     - fixed (run r21)
+   * - FP-22
+     - On the macro branch the SRAM clock pins read up to 186.0 ps of slew at SS
+       (``u_capture.u_bank0_high.u_macro/rclk``) and the input of the root buffer of ``clk``
+       164.3 ps, where no register clock pin reads over 37.0 ps (own clock report of run r21).
+       Sign-off's clock slew check reads the 16,479 register clock pins only, and the constraints
+       set no clock-path slew limit, so nothing fails. The macros' Liberty tables are flat in clock
+       slew, so their timing figures do not show it.
+     - minor
+     - Not fixed. The nearest-leaf join of FP-19 would bring the macro clock pins to at most
+       46.4 ps at SS (trial, placement parasitics).
+     - own clock report of run r21
+     - open
+
+Review of the SRAM clock join
+-----------------------------
+
+Commit ac72a25 hung each SRAM clock pin on the leaf net of the register that drives the macro's
+enable (FP-19). The change was reviewed in the same way as the plan, with only the requirements and
+the changed plan, working concrete cases on the clock-tree database that it built (run r20, stopped
+in detailed route), with placement parasitics. Commit 4b35cb1 took the change back out because of
+CJ-1. Figures of the later trial (nearest leaf) come from a clock-tree stage run on run r19's placed
+database with the trial script, not from the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - CJ-1
+     - The tree builder never sees the joined pins, and the enable register's leaf buffer can
+       stand far from the macro: up to 105.6 um (``g_slice[6]``). 10 of the 22 joined pins read
+       over 60 ps at TT, the limit that sign-off holds register clock pins to, worst 173.8 ps at TT
+       and 177.3 ps at SS, where no register clock pin reads over 57.3 ps. Sign-off itself reads
+       register clock pins only (FP-22), so this would not have failed it.
+     - serious
+     - Change taken out (commit 4b35cb1). Trial: each pin joins the register leaf of its own clock
+       whose buffer stands nearest to it (2.8 to 39.1 um, up to 67.3 ps at SS), and a pin more
+       than 25 um from it gets a BUFx8 beside it. Macro clock pins then read at most 46.4 ps at SS
+       (placement parasitics).
+     - review on run r20's clock tree; nearest-leaf trial on run r19's placed database
+     - open (FP-19)
+   * - CJ-2
+     - The enable register is a poor reference for the macro's other inputs: 204 of the 205
+       registers that drive ``g_slice[0]``'s inputs sit on other leaves, and the joined macros are
+       clocked 2 to 74 ps after their enable register because of the wire to the macro.
+     - minor
+     - The plan no longer claims that the macro takes its clock with its input registers. The
+       nearest-leaf trial puts each macro at a register leaf's arrival.
+     - review on run r20's clock tree
+     - open (FP-19)
+   * - CJ-3
+     - The join needed 1,359 hold buffers in front of the macros against 1,290 on the macro
+       branch, and after the stage's repair ``u_bank1_low`` ``wdata_in[24]`` still missed hold by
+       4.3 ps (write data registers shared by the two banks, 35.1 ps of joined wire on the capture
+       clock).
+     - minor
+     - Nearest-leaf trial: 604 hold buffers in front of the macros, setup +15.1 ps and hold
+       +6.5 ps after the clock-tree stage's repair, 126,595 instances against 127,936.
+     - review on run r20's clock tree; nearest-leaf trial
+     - open (FP-19)
+   * - CJ-4
+     - Setup into the macros and on their read paths has a large surplus (+352.5 ps into
+       ``g_slice[3]``, +474.3 ps on the worst read path, read-path hold +168.2 ps at FF), so a
+       macro clocked up to about 60 ps ahead of its input registers would need fewer hold buffers.
+     - none
+     - Not tried.
+     - review on run r20's clock tree
+     - open
+   * - CJ-5
+     - Nets that carry joined pins carry 62 to 72 fF, two to four times the heaviest register leaf
+       (19.3 fF), since each macro clock pin adds about 25 fF.
+     - minor
+     - Covered by CJ-1's fix (the far pins get their own buffer).
+     - review on run r20's clock tree
+     - open (FP-19)
+   * - CJ-6
+     - The join's fallback (any input's register when the enable has none) could pick a register
+       of the other clock: on ``u_bank0_low`` it would have found ``wdata_q[0]`` on ``obs_clk`` for
+       the ``clk`` pin ``rclk``, and no check would flag it, since the crossings carry only
+       ``set_max_delay -ignore_clock_latency``.
+     - minor
+     - Change taken out. The nearest-leaf trial picks among leaves that reach the pin's own clock
+       port through buffers only, and has no fallback.
+     - review on run r20's clock tree
+     - closed (change taken out)
+   * - CJ-7
+     - A join could land on a gated leaf, or, without a register, back on the bare port net, about
+       300 ps ahead of the registers.
+     - minor
+     - As CJ-6.
+     - review on run r20's clock tree
+     - closed (change taken out)
+   * - CJ-8
+     - Scan shift: hold at the macro inputs matches the functional mode pin for pin, since no
+       joined net is gated.
+     - none
+     - None needed.
+     - review on run r20's clock tree in ``shift``
+     - closed
+   * - CJ-9
+     - The constraints derate the macros' delays by 10% (``set_timing_derate -cell_delay``) but
+       not their setup and hold checks, so the macro inputs are held to 50 ps of hold where the
+       plan counts 55 ps. With 55 ps, ten pins of the capture bank 1 macros would miss hold at FF
+       by up to 9.3 ps on the joined tree.
+     - minor
+     - Not changed yet. On run r21's final extraction at FF, 4 of the 2,958 macro inputs hold by
+       less than 5 ps, so they would miss 55 ps by up to 4.4 ps (``u_fft.u_twiddles.u_macro``
+       ``addr_in[5]``, +0.57 ps; three accumulator write-data pins at +3.6 to +4.8 ps). Note that
+       ``set_timing_derate -cell_check -early 0.90`` lowers OpenSTA's hold check to 45 ps (the same
+       pin reads +5.57 ps), so a 55 ps check needs an early check derate of 1.10, and then another
+       ECO.
+     - review on run r20's clock tree; macro-input hold on run r21's final database (script run
+       outside the flow)
+     - open

@@ -93,6 +93,11 @@ Clocking
   Hanging the SRAMs on the register tree instead (run r10) needed 2,210 hold buffers and still
   missed hold by 9.5 ps, where the macro branch took 313 buffers and met hold by 4.6 ps (run r09,
   placement parasitics only).
+- On the macro branch the SRAM clock pins read up to 186.0 ps of slew at SS (run r21, FP-22).
+  Joining each pin to its enable register's leaf net put it up to 105.6 um from its leaf buffer
+  and was taken out (run r20, CJ-1). Joining it to the nearest register leaf of its own clock
+  gave 604 hold buffers in front of the macros and at most 46.4 ps at SS in a clock-tree trial,
+  and waits for a full run (FP-19).
 - The tree is built without the tree builder's obstruction handling, which had moved the leaf
   buffers of registers in a channel between memories to the far edge of the memory bank; clock
   slew at TT fell from 83.1 ps (run r15) to 29.9 ps (run r17e). Some buffers now sit on memory
@@ -100,7 +105,7 @@ Clocking
 - The port registers of ``clk`` spread 52.8 ps from their mean at SS in run r18, against 50 ps: the
   tree does not balance the FFT's gated branch to the other port registers (FP-16). Since commit
   2973998 the timing ECO delays each port register clocked more than 30 ps before its clock's mean
-  with buffers on its clock pin (``flow/lib/port_skew.tcl``); run r19 reads 31.4 ps at SS.
+  with buffers on its clock pin (``flow/lib/port_skew.tcl``); runs r19 and r21 read 31.4 and 32.0 ps at SS.
 - Clock gates are ``ICGx1`` cells with the test enable on ``scan_en``.
 - Crossings between the three clocks are bounded by ``set_max_delay -ignore_clock_latency`` of one
   destination period with a false path for hold.
@@ -205,12 +210,14 @@ Since commit 12146d8 the ECO first delays early port registers' clocks (FP-16), 
 net's wires and routes every net globally afresh, since a routed net whose guides reached only one
 of its pins stopped repair (RSZ-0074, FP-20). In run r19 that gave setup +21.3 ps and hold
 +0.85 ps at sign-off, but the new global routes moved three long nets enough that 12 pins ended over
-the slew limit at SS, above the 10% slew margin of the repair on the first routes (FP-21). The
-final stage then swaps the drivers of pins over 310 ps from LVT to SLVT, which moves no wire; on
-r19's routed database that left 6 of the 12 pins over 320 ps (worst 327.3 ps). The twelve pins read
-162 to 250 ps on the first routes, so no slew margin in the ECO covers the change; the ECO should
-keep the first global routes of the nets it does not touch and route afresh only the nets whose
-guides miss pins.
+the slew limit at SS, above the 10% slew margin of the repair on the first routes (FP-21). These
+pins read 162 to 250 ps on the first routes, so no slew margin on the first routes covers the change.
+Since commit b8baade the ECO therefore repairs slew on the estimates of its own global routes first,
+with the global-route stage's 20% margin, and only then on the first routes' extraction. The final
+stage swaps the driver of any pin still over 310 ps from LVT to SLVT, which moves no wire. Run r21
+took r19's routed database through this ECO: 55 buffers in 31 nets on the new routes, then the
+repair as before, and sign-off reads setup +32.7 ps, hold +0.57 ps and no pin over 320 ps (worst
+310.2 ps at SS), with one driver swapped in the final stage.
 
 Repair in the flow holds a fanout limit of 32 (``MAX_FANOUT``), which the sign-off constraints do not
 carry. Without it, placement repair hung up to 120 scan-enable loads on one buffer (FP-14).
