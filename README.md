@@ -159,9 +159,8 @@ make rc-by-fanout  # report: wire capacitance by loads per net, extraction again
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
 
-`make test` from a clean clone with an empty HOME (`.ci/run`) passed at commit 12146d8 in 37
-minutes; the later commits change the final stage, the ECO's wire-clearing code and documents,
-none of which `make test` runs.
+`make test` from a clean clone with an empty HOME (`.ci/run`) passed at commit cb7b903 in 41
+minutes.
 
 ## Layout of the repository
 
