@@ -76,3 +76,7 @@ set_timing_derate -late 1.05
 set macro_cells [get_lib_cells {*/fakeram* */fakeregfile*}]
 set_timing_derate -cell_delay -early 0.90 $macro_cells
 set_timing_derate -cell_delay -late 1.10 $macro_cells
+# Their setup and hold checks carry it too: the hold check of an SRAM input grows from 50 to 55 ps,
+# as the plan counts it. An early check derate scales the hold check, so it is above one here.
+set_timing_derate -cell_check -early 1.10 $macro_cells
+set_timing_derate -cell_check -late 1.10 $macro_cells

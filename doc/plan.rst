@@ -509,7 +509,8 @@ so read data arrive three cycles after the request.
      - ``bin_solver``
 
 The macros' Liberty is typical only (read 218 ps, setup and hold 50 ps), so every figure that rests
-on them is an estimate and they carry a 10% derate.
+on them is an estimate and they carry a 10% derate, on their delays and on their setup and hold
+checks alike, so that an SRAM input is held to 55 ps of hold.
 ``fakeram7_128x64``, ``fakeram7_64x256`` and ``fakeram7_64x28`` ship no usable model, and the
 register file's model has the wrong ports, so the testbench uses our own models written from the
 Liberty pins.

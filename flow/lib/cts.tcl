@@ -5,8 +5,92 @@ load_stage $::env(IN_ODB)
 source $block_dir/clock.tcl
 source $block_dir/margins.tcl
 
+# The clock port that reaches a net through buffers only, or nothing.
+proc clock_port {net} {
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { return {} }
+        set net NULL
+        foreach input [[$driver getInst] getITerms] {
+            if {[$input isInputSignal]} { set net [$input getNet] }
+        }
+    }
+    return {}
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# SRAM CLOCK PINS
+# The macro clock pins leave their nets while the tree is built, so that the tree builder makes no
+# macro branch, and each joins the register leaf of its own clock nearest to it afterwards.
+set macro_clocks {}
+foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getName] ni $macro_clock_pins} continue
+        set port [clock_port $net]
+        if {$port eq {}} { error "cts: [$inst getName] [[$iterm getMTerm] getName] is not on an ungated clock" }
+        lappend macro_clocks [list $iterm $port]
+        $iterm disconnect
+    }
+}
+
 # CLOCK TREE
 clock_tree_synthesis -buf_list $clock_tree_buffers -root_buf $clock_root_buffer -sink_clustering_enable {*}$clock_tree_flags
+
+# Register leaves by clock port: tree buffers whose net reaches a flop's clock pin, not a gate's.
+set leaves [dict create]
+foreach inst [[block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal]} continue
+        foreach sink [[$output getNet] getITerms] {
+            set flop [$sink getInst]
+            if {[[$sink getMTerm] getName] eq "CLK" && ([$flop findITerm Q] ne "NULL" || [$flop findITerm QN] ne "NULL")} {
+                dict lappend leaves [clock_port [$output getNet]] $output
+                break
+            }
+        }
+    }
+}
+
+# Each macro pin joins its nearest leaf; one too far from it gets a buffer of its own beside it.
+set out [open $::env(OUT_DIR)/cts_macro_clocks.rpt w]
+puts $out [format "%-52s %-5s %-28s %11s %s" macro pin leaf_net distance_um buffer]
+set buffered 0
+foreach row $macro_clocks {
+    lassign $row clock port
+    lassign [pin_centre $clock] x y
+    set nearest {}
+    foreach output [dict get $leaves $port] {
+        lassign [pin_centre $output] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq {} || $distance < [lindex $nearest 1]} { set nearest [list [$output getNet] $distance] }
+    }
+    lassign $nearest net distance
+    $clock connect $net
+    set name [[$clock getInst] getName]/[[$clock getMTerm] getName]
+    set buffer -
+    if {[um $distance] > $macro_clock_reach} {
+        insert_buffer -buffer_cell $macro_clock_buffer -load_pins [get_pins $name] -location [list [um $x] [um $y]] \
+            -buffer_name macro_clock -net_name macro_clock_net
+        set buffer $macro_clock_buffer
+        incr buffered
+    }
+    puts $out [format "%-52s %-5s %-28s %11.1f %s" [[$clock getInst] getName] [[$clock getMTerm] getName] [$net getName] [um $distance] $buffer]
+}
+close $out
+puts "cts: [llength $macro_clocks] macro clock pins joined to their nearest register leaves, $buffered of them through a buffer"
 detailed_placement -max_displacement {2000 400}
 
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again.

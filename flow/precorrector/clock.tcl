@@ -10,3 +10,10 @@ set clock_tree_buffers [lsearch -all -inline -not $clock_buffers *f_ASAP7*]
 # at its sinks and the legaliser takes it to the nearest row. On run r16's placement the farthest sink
 # of those leaves stood up to 104 um from its buffer before and up to 60 um after, most within 15 um.
 set clock_tree_flags {-no_obstruction_aware}
+
+# SRAMs on the register tree. Each macro clock pin joins the register leaf of its own clock that
+# stands nearest to it. A pin more than 25 um from that leaf's buffer read up to 67 ps of slew at SS
+# in a trial, against 60 ps at TT, and gets a buffer of its own.
+set macro_clock_pins {clk wclk rclk}
+set macro_clock_reach 25
+set macro_clock_buffer BUFx8_ASAP7_75t_L
