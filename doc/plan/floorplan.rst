@@ -89,19 +89,19 @@ below, run r18 reads VDD 2.44% and VSS 2.34%.
 Clocking
 ~~~~~~~~
 
-- Three clock trees, one per clock port, with the SRAMs on the register tree of their own clock
- . The SRAM clock pins leave their nets while the tree is built, so that the
-  tree builder makes no macro branch; afterwards each joins the register leaf of its own clock port
-  whose buffer stands nearest to the pin (traced through buffers only, so no SRAM hangs behind a
-  clock gate). A pin more than 25 um from that buffer gets a ``BUFx8`` of its own beside it.
-  ``cts_macro_clocks.rpt`` in the clock-tree stage lists each pin, its leaf, the distance and the
-  buffer.
-- History: on the tree builder's macro branch (runs r09 to r21) the SRAMs took 1,290 hold
-  buffers in run r18 and their clock pins read up to 186.0 ps of slew at SS (run r21, FP-22). Joining each pin
-  to its enable register's leaf net put it up to 105.6 um from its leaf buffer and was taken out
-  (run r20, CJ-1). Joining it to the nearest register leaf gave 604 hold buffers in front of the
-  macros, setup +15.1 ps and hold +6.5 ps with at most 46.4 ps of macro clock slew at SS in a
-  clock-tree trial on run r21's placement (FP-19); run r22 is its first full run.
+- Three clock trees, one per clock port, with the SRAMs on the register tree of their own clock. The
+  SRAM clock pins leave their nets while the tree is built, so that the tree builder puts no SRAM on
+  its macro branch (which still holds the clock gates). Afterwards each joins the register leaf of
+  its own clock port whose buffer stands nearest to the pin, traced through buffers only, so that no
+  SRAM hangs behind a clock gate. A pin more than 25 um from that buffer gets a ``BUFx8`` of its own
+  beside it. ``cts_macro_clocks.rpt`` in the clock-tree stage lists each pin, its leaf, the distance
+  and the buffer.
+- On the tree builder's macro branch (runs r09 to r21) the SRAMs took 1,290 hold buffers in run r18,
+  and their clock pins read up to 186.0 ps of slew at SS in run r21 (FP-22). Joining each pin to its
+  enable register's leaf net put it up to 105.6 um from its leaf buffer and was taken out (run r20,
+  CJ-1). Joining it to the nearest register leaf gave 604 hold buffers in front of the macros, setup
+  +15.1 ps and hold +6.5 ps, with at most 46.4 ps of macro clock slew at SS, in a clock-tree trial
+  on run r21's placement (FP-19). Run r22 is its first full run.
 - The tree is built without the tree builder's obstruction handling, which had moved the leaf
   buffers of registers in a channel between memories to the far edge of the memory bank; clock
   slew at TT fell from 83.1 ps (run r15) to 29.9 ps (run r17e). Some buffers now sit on memory
