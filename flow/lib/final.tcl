@@ -6,13 +6,25 @@ set_propagated_clock [all_clocks]
 source flow/lib/vt_swap.tcl
 source $::env(BLOCK_DIR)/final.tcl
 
-# SLEW REPAIR
-# The timing ECO routes every net again after its slew repair, which can leave a few pins over the
-# limit (FP-21). Their drivers take a faster threshold voltage, which moves no wire, timed on the
-# ECO's extraction of these very wires.
+# ECO EXTRACTION
+# The swaps below move no wire, so they are timed on the ECO's extraction of these very wires.
 foreach corner $::flow_corners {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
+
+# HOLD REPAIR
+# The ECO's own route can take back a few picoseconds of the hold that it repaired on the first
+# routes. Capture clocks of the endpoints still short are made earlier by a faster leaf buffer.
+for {set round 1} {$round <= $hold_swap_rounds} {incr round} {
+    set short [swap_capture_clocks $hold_swap_target $hold_swap_setup_floor $vt_swap_from $vt_swap_to \
+        $::env(OUT_DIR)/final_hold_swap_$round.rpt]
+    if {![llength $short]} break
+}
+puts "final: [llength $short] endpoints hold by less than $hold_swap_target ps after the clock buffer swaps"
+
+# SLEW REPAIR
+# The timing ECO routes every net again after its slew repair, which can leave a few pins over the
+# limit (FP-21). Their drivers take a faster threshold voltage.
 set left [swap_slow_drivers $vt_swap_limit $vt_swap_margin $vt_swap_from $vt_swap_to $vt_swap_rounds \
     $vt_swap_hold_floor $::env(OUT_DIR)/final_vt_swap.rpt]
 puts "final: [llength $left] pins over $vt_swap_limit ps of slew after the threshold-voltage swaps"

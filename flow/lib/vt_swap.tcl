@@ -71,3 +71,64 @@ proc swap_slow_drivers {limit_ps margin_ps from to rounds hold_floor_ps file} {
     close $out
     return $left
 }
+
+# HOLD REPAIR BY THE CAPTURE CLOCK ON THE ROUTED DATABASE
+# The ECO's hold repair is timed on the first routes, and its own route can take a few picoseconds
+# back. For each endpoint that holds by less than target_ps, the buffer that drives its capture
+# clock pin takes its twin of a faster threshold voltage, which clocks the endpoint earlier without
+# moving a wire. A swap stays only if the endpoint gains, the design's worst hold is no worse and the
+# worst setup stays above setup_floor_ps (or no worse than before).
+proc hold_endpoints_under {target_ps} {
+    set endpoints {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max $target_ps -group_path_count 1000 -endpoint_path_count 1] {
+        lappend endpoints [get_full_name [get_property $path_end endpoint]]
+    }
+    return $endpoints
+}
+
+proc capture_clock_driver {endpoint} {
+    set inst [sta::sta_to_db_inst [[get_pins $endpoint] instance]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} { return [$driver getInst] }
+        }
+    }
+    return NULL
+}
+
+proc swap_capture_clocks {target_ps setup_floor_ps from to file} {
+    set out [open $file w]
+    puts $out "# Capture clock buffers of endpoints holding by less than $target_ps ps swapped from $from to $to."
+    foreach endpoint [hold_endpoints_under $target_ps] {
+        set before [get_property [get_pins $endpoint] slack_min]
+        set buffer [capture_clock_driver $endpoint]
+        if {$buffer eq "NULL"} {
+            puts $out "$endpoint: no clock buffer found, left"
+            continue
+        }
+        set old [[$buffer getMaster] getName]
+        set twin [faster_twin $old $from $to]
+        if {$twin eq {}} {
+            puts $out [format "%s: %.1f ps, %s (%s) has no %s twin, left" $endpoint $before [$buffer getName] $old $to]
+            continue
+        }
+        set hold_before [sta::worst_slack -min]
+        set setup_before [sta::worst_slack -max]
+        $buffer swapMaster $twin
+        set after [get_property [get_pins $endpoint] slack_min]
+        set hold_after [sta::worst_slack -min]
+        set setup_after [sta::worst_slack -max]
+        set kept [expr {$after > $before && $hold_after >= $hold_before
+            && ($setup_after >= $setup_floor_ps || $setup_after >= $setup_before)}]
+        if {!$kept} { $buffer swapMaster [[ord::get_db] findMaster $old] }
+        puts $out [format "%s: %.1f -> %.1f ps by %s %s -> %s; design hold %.1f -> %.1f, setup %.1f -> %.1f; %s" \
+            $endpoint $before $after [$buffer getName] $old [$twin getName] $hold_before $hold_after \
+            $setup_before $setup_after [expr {$kept ? "kept" : "undone"}]]
+    }
+    set left [hold_endpoints_under $target_ps]
+    puts $out "hold endpoints under $target_ps ps after the swaps: [llength $left]"
+    close $out
+    return $left
+}
