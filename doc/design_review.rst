@@ -84,7 +84,9 @@ First review of the plan
        r18, 955 of them at the accumulator memories, and the same 1,290 in r19. Hold passes at
        +3.4 ps at FF in r18 and +0.85 ps in r19 (r17e: -6.1 ps at two read-address pins of a
        capture register file; r15: -11.2 ps at the accumulator's write registers, FP-3). In the
-       whole design r18 holds 9,946 hold buffers, 7,983 of them from the clock-tree stage
+       whole design r18 holds 9,946 hold buffers, 7,983 of them from the clock-tree stage. With
+       the SRAMs on the register tree and the 55 ps check (run r22), 931, 613 of them at the
+       accumulator memories, and hold passes at +1.8 ps at FF
    * - DR-9
      - Single-point bumps on the thin M9 read 2.7% of static drop.
      - serious
@@ -662,18 +664,20 @@ Findings of the runs that took the full RTL past placement (records r11 to r13).
        after the clock-tree stage's repair (placement parasitics). Hold before that repair was
        -103.5 ps at an accumulator memory's write data.
      - serious
-     - Not adopted yet. Joining each pin to its enable register's leaf (commit ac72a25, run r20)
+     - Adopted in commit 9341eea: each pin joins the register leaf of its own clock whose buffer
+       stands nearest, with a BUFx8 beside a pin more than 25 um away, and run r22 signs off with
+       it (931 hold buffers in front of the macros under the 55 ps check of CJ-9, setup +17.4 ps,
+       hold +1.8 ps). Joining each pin to its enable register's leaf (commit ac72a25, run r20)
        broke clock-pin slew (CJ-1) and was taken out. In a trial on run r19's placed database,
        joining each pin to the register leaf of its own clock whose buffer stands nearest gave 604
        hold buffers in front of the macros, setup +15.1 ps and hold +6.5 ps after the clock-tree
        stage's repair, and 126,595 instances. The two ``rclk`` pins of capture bank 1 stand 37 to
        39 um from their leaf and read 67.3 ps at SS there; with a BUFx8 beside each pin more than
        25 um from its leaf they read about 36 ps, and no macro clock pin reads over 46.4 ps at SS
-       (placement parasitics, buffers added after the stage's repair). It needs a full run from
-       the clock tree (about four and a half hours with sign-off).
+       (placement parasitics, buffers added after the stage's repair).
      - clock-tree trials on run r18's and run r19's placed databases; review of run r20's clock tree
-       (CJ-1 to CJ-9)
-     - open
+       (CJ-1 to CJ-9) and of run r22's (CK-1 to CK-11); sign-off of run r22
+     - fixed (run r22)
    * - FP-20
      - Run r19's timing ECO stopped twice on the clean clone's routes. Inserting the port-register
        clock delays after ``global_route -start_incremental`` crashed in the legaliser's check of
@@ -712,10 +716,25 @@ Findings of the runs that took the full RTL past placement (records r11 to r13).
        set no clock-path slew limit, so nothing fails. The macros' Liberty tables are flat in clock
        slew, so their timing figures do not show it.
      - minor
-     - Not fixed. The nearest-leaf join of FP-19 would bring the macro clock pins to at most
-       46.4 ps at SS (trial, placement parasitics).
-     - own clock report of run r21
-     - open
+     - Fixed by the nearest-leaf join of FP-19. In run r22 the SRAM clock pins read at most
+       55.0 ps at SS (``u_capture.u_bank1_high.u_macro/wclk``), and the root buffer's input
+       134.1 ps.
+     - own clock report of runs r21 and r22
+     - fixed (run r22)
+   * - FP-23
+     - Run r22's ECO repaired hold on the first routes to +7.0 ps against its 12 ps margin, and its
+       own route took that back: its extraction read -1.0 ps at FF at
+       ``u_accumulator.g_slice[0].u_slice.u_memory.u_macro/wd_in[171]`` (55 ps check), with five
+       endpoints under 2 ps. The SRAM is clocked 55.6 ps after its write-data register.
+     - serious
+     - The final stage swaps the leaf buffer of each endpoint's capture clock under 2 ps from LVT
+       to SLVT, which clocks it earlier without moving a wire. A swap stays only where the endpoint
+       gains, the worst hold is no worse and setup stays above 15 ps (commit 4adaeb3). In run r22
+       it swapped five ``BUFx24`` leaf buffers, and hold rose to +1.8 ps with setup unchanged at
+       +17.4 ps. The cause, a hold repair timed on routes that the ECO then replaces, remains. A
+       larger ECO hold margin at the macro inputs is the next step.
+     - final stage and sign-off of run r22
+     - fixed (run r22); the thin margin stays open
 
 Review of the SRAM clock join
 -----------------------------
@@ -818,8 +837,123 @@ database with the trial script, not from the flow.
        less than 5 ps, so they would miss 55 ps by up to 4.4 ps (``u_fft.u_twiddles.u_macro``
        ``addr_in[5]``, +0.57 ps; three accumulator write-data pins at +3.6 to +4.8 ps). Note that
        ``set_timing_derate -cell_check -early 0.90`` lowers OpenSTA's hold check to 45 ps (the same
-       pin reads +5.57 ps), so a 55 ps check needs an early check derate of 1.10, and then another
-       ECO.
+       pin reads +5.57 ps), so a 55 ps check needs an early check derate of 1.10. Commit 9341eea
+       derates the macros' checks by 1.10, early and late, and run r22 holds every SRAM input to
+       55 ps (worst +1.8 ps at FF, after FP-23's repair).
      - review on run r20's clock tree; macro-input hold on run r21's final database (script run
-       outside the flow)
+       outside the flow); sign-off of run r22
+     - fixed (run r22)
+
+Review of the nearest-leaf join
+-------------------------------
+
+Commit 9341eea joins each SRAM clock pin, after the tree is built, to the register leaf of its own
+clock whose buffer stands nearest to it, with a ``BUFx8`` beside a pin more than 25 um away
+(FP-19), and derates the macros' setup and hold checks by 10% (CJ-9). The changed plan was reviewed
+as before, with only the requirements and the changed plan, working concrete cases on run r22's
+clock-tree database with placement parasitics (clock wires as M5), one corner a session, in both
+modes. The global-route and routed databases were not worked in that review; the routed figures in
+the last two columns come from run r22's final database and sign-off run. SRAM figures rest on the
+macros' typical-only Liberty and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - CK-1
+     - The two ``rclk`` pins of capture bank 1 stand 39.1 and 37.6 um from the nearest ``clk``
+       leaf buffer and each got a ``BUFx8`` beside it. They are clocked 55.7 and 58.6 ps later than
+       the mean of their input registers at SS (the other 20 pins +3.0 to +18.4 ps), which leaves
+       their inputs 16.6 and 15.0 ps of hold at FF with no hold buffer and costs 40 ps of setup on
+       their read data (615.6 ps left).
+     - minor
+     - Not changed. Feeding the buffer from the leaf's parent net should take one stage off
+       (about 30 ps at SS); not tried.
+     - review on run r22's clock tree; routed figures not read
+     - open
+   * - CK-2
+     - The 25 um threshold is a step: ``u_capture.u_bank1_high.u_macro/wclk`` stands 23.8 to
+       24.2 um from its leaf buffer, and past 25 um it would gain a buffer stage and about 30 ps of
+       latency. The threshold guards a slew that no constraint limits.
+     - minor
+     - Not changed. Decide by the pin's latency against its input registers rather than by
+       distance, and fail the clock-tree stage on a written skew.
+     - review on run r22's clock tree
+     - open
+   * - CK-3
+     - The leaf is chosen by distance alone, after the tree builder sized and balanced it. Each join
+       adds 25.0 to 28.1 fF, so the leaf's registers arrive 5.5 to 7.9 ps later at SS, and the
+       block's worst register clock slew (47.9 ps at SS, ``u_capture.u_stream.second_sample[9]``)
+       comes from a join. In r22 the 22 pins landed on 22 leaves, but for two pins the second
+       nearest leaf, 0.6 and 1.8 um farther, already carries an SRAM pin.
+     - minor
+     - Not changed. Leave out leaves that already carry an SRAM pin and make the stage fail on two
+       pins on one leaf.
+     - review on run r22's clock tree
+     - open
+   * - CK-4
+     - The constraints set no clock-path slew limit. The SRAM clock pins read at most 46.4, 41.4
+       and 39.2 ps at SS, TT and FF, and no register or macro clock pin reads over 50 ps.
+     - none
+     - None needed.
+     - review on run r22's clock tree
+     - closed
+   * - CK-5
+     - Every SRAM clock pin reaches its own port through buffers only, none behind a clock gate, and
+       scan shift gives the same leaves and SRAM input hold. The tree builder still makes a macro
+       branch, which holds the 42 clock gates and no SRAM.
+     - none
+     - The plan's wording was corrected (commit 005679b).
+     - review on run r22's clock tree, both modes
+     - closed
+   * - CK-6
+     - The 55 ps hold check works as planned (each SRAM input's hold slack moves by exactly 5.0 ps)
+       and costs about 300 to 400 of the 929 hold buffers in front of the macros at the clock-tree
+       stage (an estimate from the counts under each check), 605 of them at the accumulator memories.
+     - minor
+     - Counted after the ECO (DR-8).
+     - review on run r22's clock tree; run r22's ECO and final databases
+     - closed
+   * - CK-7
+     - 25 ``obs_clk`` port registers share a leaf with a capture bank 0 write clock; the join widens
+       the ``obs_clk`` spread by about 5 to 6 ps, to -4.9 to +10.1 ps at SS.
+     - none
+     - None needed.
+     - review on run r22's clock tree; sign-off port skew of run r22
+     - closed
+   * - CK-8
+     - A clock port with no ungated register leaf stops the stage with Tcl's "key not known in
+       dictionary", which names neither the SRAM pin nor the port.
+     - minor
+     - Not changed. A check before the join that names the pin and the port.
+     - review of ``flow/lib/cts.tcl``
+     - open
+   * - CK-9
+     - ``cts_macro_clocks.rpt`` takes its distances before the stage's detailed placement (up to
+       1.0 um off the saved database), and two pins had two leaves at the same distance, where the
+       first in instance order wins.
+     - minor
+     - Not changed. Write the report from the saved positions and break ties by leaf load.
+     - review on run r22's clock tree
+     - open
+   * - CK-10
+     - A capture register file has ``wclk`` on ``obs_clk`` and ``rclk`` on ``clk``; each pin joins a
+       leaf of its own port.
+     - none
+     - None needed.
+     - review on run r22's clock tree
+     - closed
+   * - CK-11
+     - The report prints database names with escaped brackets (``g_slice\[0\]``), which do not match
+       the timer's names for the seven accumulator memories. ``insert_buffer`` has not yet been run
+       on such a name, since both buffered pins have plain names.
+     - minor
+     - Not changed. Print the timer's names, and keep a bracketed macro in a test of the join.
+     - review of ``flow/lib/cts.tcl`` and run r22's report
      - open

@@ -101,7 +101,10 @@ Clocking
   enable register's leaf net put it up to 105.6 um from its leaf buffer and was taken out (run r20,
   CJ-1). Joining it to the nearest register leaf gave 604 hold buffers in front of the macros, setup
   +15.1 ps and hold +6.5 ps, with at most 46.4 ps of macro clock slew at SS, in a clock-tree trial
-  on run r21's placement (FP-19). Run r22 is its first full run.
+  on run r21's placement (FP-19). Its first full run, r22, signs off with 931 hold buffers in
+  front of the macros under the 55 ps check, SRAM clock pins at most 55.0 ps at SS, setup +17.4 ps
+  and hold +1.8 ps. Each join adds about 25 fF to its leaf, and the worst register clock slew at TT
+  rose from 30.4 ps (run r21) to 53.4 ps against 60 ps, on the leaf of a capture read clock (CK-3).
 - The tree is built without the tree builder's obstruction handling, which had moved the leaf
   buffers of registers in a channel between memories to the far edge of the memory bank; clock
   slew at TT fell from 83.1 ps (run r15) to 29.9 ps (run r17e). Some buffers now sit on memory
@@ -222,6 +225,12 @@ stage swaps the driver of any pin still over 310 ps from LVT to SLVT, which move
 took r19's routed database through this ECO: 55 buffers in 31 nets on the new routes, then the
 repair as before, and sign-off reads setup +32.7 ps, hold +0.57 ps and no pin over 320 ps (worst
 310.2 ps at SS), with one driver swapped in the final stage.
+The ECO's hold repair is timed on the first routes, and its own route can take some of it back. In
+run r22 the ECO reached +7.0 ps on the first routes and its extraction then read -1.0 ps at FF
+(FP-23). Since commit 4adaeb3 the final stage therefore makes each endpoint that holds by less than
+2 ps clocked earlier, by swapping the leaf buffer of its capture clock from LVT to SLVT, where the
+endpoint gains, the worst hold is no worse and setup stays above 15 ps. In r22 five leaf buffers
+took hold to +1.8 ps with setup unchanged at +17.4 ps.
 
 Repair in the flow holds a fanout limit of 32 (``MAX_FANOUT``), which the sign-off constraints do not
 carry. Without it, placement repair hung up to 120 scan-enable loads on one buffer (FP-14).
