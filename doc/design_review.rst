@@ -874,9 +874,13 @@ macros' typical-only Liberty and are estimates.
        their read data (615.6 ps left).
      - minor
      - Not changed. Feeding the buffer from the leaf's parent net should take one stage off
-       (about 30 ps at SS); not tried.
-     - review on run r22's clock tree; routed figures not read
-     - open
+       (about 30 ps at SS); not tried. On run r22's final database with its extraction the two
+       pins run 58.1 and 62.5 ps late at SS (37.9 and 42.0 ps at FF) against their input
+       registers, where the other 20 pins run 6.5 to 29.0 ps late, and their inputs keep 21.2 and
+       18.1 ps of hold at FF with the 55 ps check, so nothing fails.
+     - review on run r22's clock tree; the review's script on run r22's final database and
+       extraction, outside the flow
+     - open (no miss)
    * - CK-2
      - The 25 um threshold is a step: ``u_capture.u_bank1_high.u_macro/wclk`` stands 23.8 to
        24.2 um from its leaf buffer, and past 25 um it would gain a buffer stage and about 30 ps of

@@ -152,5 +152,9 @@ Project checks
 
 Not run here: a clean-clone rebuild of this commit (r22 rebuilt every stage from the floorplan on,
 but synthesis and the technology set-up were r19's, whose inputs are unchanged), a second detailed
-route to see how much hold varies between routes on 12 threads, and a reading of CK-1's two
-buffered read clocks on the routed database.
+route to see how much hold varies between routes on 12 threads.
+
+The review's script, run outside the flow on the final database with its extraction, reads the two
+buffered read clocks of capture bank 1 58.1 and 62.5 ps later than their input registers at SS,
+where the other SRAM clock pins run 6.5 to 29.0 ps late. Their inputs keep 21.2 and 18.1 ps of hold
+at FF (CK-1).
