@@ -25,6 +25,7 @@ final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 views: $(VIEW_FILES)
 	@$(MAKE) --no-print-directory check-lef
+	@$(MAKE) --no-print-directory check-models
 
 clean-flow:
 	rm -rf build/flow/tech build/flow/synth build/flow/floorplan build/flow/place build/flow/cts build/flow/route build/flow/final build/flow/stamps build/flow/logs

@@ -3,7 +3,7 @@
 # a session of its own with exactly one corner and one mode loaded, since with several corners loaded
 # a fast model can take the slow delays. The sessions run one after another, so that a parallel make
 # holds one extracted design in memory at a time.
-.PHONY: check-lef check-lef-fault port-timing
+.PHONY: check-lef check-lef-fault check-models check-models-fault port-timing
 
 VIEWS_DIR    = build/views
 VIEW_REPORTS = $(FLOW_DIR)/views
@@ -20,11 +20,13 @@ VIEW_SPEF_ss = $(FLOW_DIR)/final/$(DESIGN)_ss.spef
 VIEW_SPEF_tt = $(FLOW_DIR)/final/$(DESIGN)_ss.spef
 VIEW_SPEF_ff = $(FLOW_DIR)/final/$(DESIGN)_ff.spef
 VIEW_INPUTS  = $(FINAL_DB) flow/lib/views.tcl flow/lib/open.tcl constraints/interfaces.sdc
+# The shift sessions hold the scan enable at the flops, so they read the block's scan settings.
+VIEW_INPUTS_shift = $(BLOCK_DIR)/scan.tcl
 
 # TIMING MODELS, SDC AND LEF
 # The SS session of each mode also writes that mode's SDC, and the functional one the LEF.
 define view_session
-$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).lib: $(VIEW_INPUTS) constraints/$(1).sdc $(VIEW_SPEF_$(2))
+$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).lib: $(VIEW_INPUTS) $(VIEW_INPUTS_$(1)) constraints/$(1).sdc $(VIEW_SPEF_$(2))
 	@mkdir -p $$(@D) $(VIEW_REPORTS) $(LOGS)
 	OUT_DIR=$$(@D) IN_ODB=$(FINAL_DB) FLOW_CORNER=$(2) VIEW_MODE=$(1) SPEF=$(VIEW_SPEF_$(2)) \
 	    PORT_REPORT=$(VIEW_REPORTS)/ports_$(1)_$(2).rpt $$(MEASURE) $(OPENROAD) flow/lib/views.tcl > $(LOGS)/views_$(1)_$(2).log 2>&1 \
@@ -77,6 +79,26 @@ check-lef-fault:
 	grep "^FAIL keepout:obstruction_M1" $(VIEW_REPORTS)/fault/check_lef.log
 	grep "^FAIL keepout:obstruction_M7" $(VIEW_REPORTS)/fault/check_lef.log
 	@echo "check-lef-fault: the outline-wide abstract failed as expected"
+
+# MODEL ARCS CHECK
+# Every pin of every timing model has an arc, except supplies, ports the mode holds by case analysis
+# and the block's listed unread ports (VIEW_PORTS_WITHOUT_ARCS).
+check-models:
+	@status=0; \
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    python3 scripts/check_model_arcs.py --lib $(VIEWS_DIR)/$(DESIGN)_$${mode}_$${corner}.lib \
+	        --sdc constraints/$${mode}.sdc --without-arcs "$(VIEW_PORTS_WITHOUT_ARCS)" || status=1; \
+	done; done; \
+	if [ $$status -ne 0 ]; then echo "FAIL $@"; exit 1; fi
+
+# A shift model with one scan input's arcs stripped must fail.
+check-models-fault:
+	@mkdir -p $(VIEW_REPORTS)
+	! python3 scripts/check_model_arcs.py --lib $(VIEWS_DIR)/$(DESIGN)_shift_ss.lib --sdc constraints/shift.sdc \
+	    --without-arcs "$(VIEW_PORTS_WITHOUT_ARCS)" --drop-arcs "$(SCAN_FAULT_PORT)" > $(VIEW_REPORTS)/check_models_fault.log
+	cat $(VIEW_REPORTS)/check_models_fault.log
+	grep -qF "$(SCAN_FAULT_PORT)" $(VIEW_REPORTS)/check_models_fault.log
+	@echo "check-models-fault: the stripped model failed as expected"
 
 # PORT TIMING TABLE
 # Written for the integration notes from the functional models and port reports of the last views

@@ -26,6 +26,24 @@ set_propagated_clock [all_clocks]
 # the SPEF is read again.
 read_spef $::env(SPEF)
 
+# SCAN ENABLE
+# The kit's ICG carries its rising GCLK arc only in a timing group without a condition, and OpenSTA
+# drops that group once SE held at 1 makes a conditional one true. No register behind a clock gate is
+# then timed in shift. For the model and the port report the scan enable is held at the scan flops
+# instead of at the port, as in the placed design check. The SDC gets the port's case analysis back.
+if {$mode eq "shift"} {
+    source $::env(BLOCK_DIR)/scan.tcl
+    set scan_enable [get_ports $scan_enable_port]
+    set scan_enable_value [sta::pin_sim_logic_value [sta::get_port_pin $scan_enable]]
+    set scan_flops [get_cells -filter "ref_name =~ SDFH*"]
+    if {[llength $scan_flops] == 0} {
+        error "views: no scan flops (SDFH*) to hold the scan enable at"
+    }
+    set scan_enables [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+    unset_case_analysis $scan_enable
+    set_case_analysis $scan_enable_value $scan_enables
+}
+
 # TIMING MODEL
 write_timing_model -library_name ${design}_${mode}_$corner $out/${design}_${mode}_$corner.lib
 
@@ -73,6 +91,10 @@ close $report
 # Written as the timer holds the mode after the tree, with the budgets on their reference registers and
 # the drivers put back.
 if {$corner eq "ss"} {
+    if {$mode eq "shift"} {
+        unset_case_analysis $scan_enables
+        set_case_analysis $scan_enable_value $scan_enable
+    }
     foreach driver $drivers {
         sdc_set_driving_cell {*}$driver
     }

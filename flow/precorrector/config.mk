@@ -51,3 +51,9 @@ export ROUTE_THREADS    = 8
 GDS_EMPTY_CELLS         = fake.*
 export CELL_GDS         = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
                           $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+
+# VIEWS
+# Inputs that no logic reads, so the timing models give them no arc. APB addresses are word
+# addresses and the protection bits are ignored (interface document, APB port table).
+VIEW_PORTS_WITHOUT_ARCS = VDD VSS paddr[0] paddr[1] pprot[*]
+SCAN_FAULT_PORT         = scan_in[18]
