@@ -1062,14 +1062,23 @@ with the flow's own scripts (record r22c) and by the views and RC work of the sa
      - views on run r22's final database in a scratch clone
      - fixed
    * - CL-6
-     - The ``shift`` models carry no arc for ``scan_in[18]``, ``scan_out[12]``, ``scan_out[14]``
-       and ``scan_out[15]``, and a plain ``shift`` session outside sign-off counts 4,622
-       unconstrained endpoints, mostly scan inputs. Sign-off times every chain in ``shift``.
+     - The ``shift`` models carried no arc for ``scan_in[18]``, ``scan_out[12]``, ``scan_out[14]``
+       and ``scan_out[15]``, and a plain ``shift`` session counted 4,622 unconstrained endpoints.
+       The kit's ICG has its rising ``GCLK`` arc only in a timing group without a condition, which
+       the timer drops once ``SE`` held at 1 makes a conditional group true, so no register behind
+       the 42 clock gates saw an active edge. Chain 18 starts, and chains 12, 14 and 15 end, on
+       such registers. Sign-off times every chain in ``shift`` and was not affected.
      - minor
-     - Not found yet. The kit's scan-input checks carry conditions on the scan enable, which the
-       mode holds, and are the likely cause. The integration notes name the four ports.
-     - views on run r22's final database
-     - open
+     - The views hold the scan enable at the scan flops while the model and port report are
+       written, as the placed-design check does, and write the SDC with the port's own case
+       analysis (commit 6d461ca). On run r22b's final database every scan port then has arcs at
+       SS, TT and FF, no endpoint is unconstrained, and the ``func`` models, both SDC files and
+       the LEF are byte-identical. ``make views`` now runs ``check-models``, which fails on any
+       model port without an arc that is neither a supply, held by the mode nor listed as unread
+       (``check-models-fault`` strips ``scan_in[18]`` and fails).
+     - views on run r22b's final database in a scratch folder; ``check-models`` on those models
+       and on the earlier ones (fails on the four ports)
+     - fixed
    * - CL-7
      - Sign-off's clock skew figure of run r22 is 108.7 ps. At TT the earliest register clock pin
        (``u_filter.decode[6].booth[3].middle``, 259.5 ps) and the latest

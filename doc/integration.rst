@@ -345,10 +345,13 @@ Each timing model is written in a session with one corner and one mode loaded, s
 corner leaks its delays into the first.
 The timing models leave out the input drivers, so that the chip's own drivers are not counted
 twice.
-The ``shift`` models carry no arc for ``scan_in[18]``, ``scan_out[12]``, ``scan_out[14]`` and
-``scan_out[15]``. The cause is not found yet. The kit's scan-input checks carry conditions on the
-scan enable, which the mode holds, and are the likely cause. The chip must time these four ports from the block's own shift figures
-(the sign-off run times every chain in ``shift``) until the models carry them.
+The ``shift`` models are written with the scan enable held at the scan flops rather than at
+``scan_en``, because the timer passes no rising edge through the kit's clock gate once its ``SE``
+pin is held at 1, and the registers behind the 42 clock gates would go untimed. In these models
+``scan_en`` therefore carries the clock gates' test-enable setup and hold checks against ``clk``
+(run r22b at SS: 329.4 ps of setup and 7.2 ps of hold slack), while the ``shift`` constraints
+still hold it at 1. ``make views`` checks that every port of every model has an arc, except the
+supplies, the ports that the mode holds and the unread ``paddr[1:0]`` and ``pprot``.
 Port timing in the models counts from the block's clock pins, and the block's budgets count from
 the mean clock arrival at its registers (Precorrector specification, section Clocks, resets and
 modes), so the chip's clock tree must deliver each clock to the block pin with the latency that the

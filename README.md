@@ -109,6 +109,9 @@ Closed:
   written with one corner and one mode loaded and without the input drivers (CL-5), SPEF per
   corner, netlist, GDS, SDC per mode, and a LEF that leaves the PLL keep-out open on M1 to M7,
   held to it by `make check-lef` (which fails on an outline-wide abstract, `make check-lef-fault`).
+  The `shift` models hold the scan enable at the scan flops, so that registers behind clock gates
+  keep their arcs (CL-6), and `make check-models` finds every model port with an arc
+  (`make check-models-fault`).
   The integration notes (`doc/integration.rst`) give clocks, reset lengths, port budgets and a
   generated port-timing table, the bump plan, power, the keep-out and the scan chains.
 - The flow library as a template (`doc/flow.rst`): its stages, the files and settings a block
@@ -163,8 +166,6 @@ Open:
   (commit 93c280a, not yet routed). CK-2 (the distance threshold as a step) stays open, and CK-3's
   rule changes no leaf on r22's placement, so the join that gives 53.4 ps of register clock slew at
   TT against 60 ps stays.
-- The `shift` timing models carry no arc for four scan ports (`scan_in[18]`, `scan_out[12]`,
-  `scan_out[14]`, `scan_out[15]`); the cause is not found (CL-6).
 - Requirement 5 fails on slack after three attempts (FP-18, records r23 to r26). The estimate gives
   each pin its own M2 branch to its gcell, so many-load nets come out too fast in resistance, and
   the error is per net, which no per-layer figure reaches. The flow's fit from layer totals leaves
