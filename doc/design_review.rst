@@ -1103,3 +1103,30 @@ with the flow's own scripts (record r22c) and by the views and RC work of the sa
        remain.
      - ``make test`` in a scratch clone at 6e2190b; place log of run r29
      - fixed (not yet run through the flow)
+   * - CL-9
+     - In run r30 (clean checkout) 19 pins stay over 320 ps of slew at every corner after the
+       final stage, the worst at ``_140168_/B1`` (342.2 ps at SS, 358.8 ps at FF), all on one net: ``place10452`` (BUFx5, 19 loads over
+       44 by 54 um, two of them buffers 45 um away) carrying
+       ``u_accumulator.g_slice[5].u_slice.select[1]``. The ECO repaired slew on its own global
+       routes and on the first routes' extraction, then routed every net again (FP-20, FP-21), and
+       this net came out too long for its driver. The final stage's LVT to SLVT swap of the driver
+       was not enough, and no swap that keeps the wires can mend it.
+     - serious
+     - Not fixed. A slew repair after the ECO's route needs a buffer and a route of the nets it
+       splits, which this OpenROAD does only by working every region again (CL-2). A tighter slew
+       margin on the ECO's global routes, or a lower fanout limit on the nets that the ECO buffers,
+       is the next change to judge at the ECO.
+     - final stage report and sign-off ``electrical`` of run r30
+     - open
+   * - CL-10
+     - In run r30 the ECO repaired setup to +41.3 ps and hold to +4.1 ps on its first routes, and
+       its route of every net took that back to +3.0 ps and -2.8 ps. The final stage's swaps
+       brought hold to +2.3 ps at FF, short of the +5 ps aim, with setup at +3.0 ps against the
+       +10 ps floor. The worst setup path (``u_solver.read_a[3]`` to
+       ``u_solver.u_cmac.in_a_re[17]``, four fanout buffers) is launched 68.5 ps after its capture
+       clock. Run r22, from the same placement flow in copied build folders, ended at +17.4 ps.
+     - serious
+     - Not fixed. The loss is the re-route of every net (FP-20); the ECO's setup margin of 40 ps
+       did not cover it here. Keeping the first routes of untouched nets failed before (CL-2).
+     - ECO and final stage reports of run r30
+     - open

@@ -25,3 +25,4 @@ r22,"frozen RTL; run r21's build folder, every stage from the floorplan on at 93
 r27,"frozen RTL; clean clone of 36ea51d (RVT libraries, SRAM joins of CK-1 and CK-3, final-stage hold repair, 8 routing threads, RC fit from layer totals); r27rep repeated placement, clock tree and global route",route (ECO not run),+22.7,0.0,-7.1,none at global route,0,14235.6,128306,305.21 x 203.58,r27_clean_route.rst
 r28,frozen RTL; clean clone of 12f08f5 (RC fit over the worst paths); tree estimated with the fitted M5,cts (stopped in global route),-29.0,-2118.7,+4.5,,,14235.6,129172,305.21 x 203.58,r27_clean_route.rst
 r29,frozen RTL; clean clone of b95b58e (RC fit over the worst paths; tree estimated with M5's layer totals),groute,+4.1,0.0,-29.0,none at global route,,14235.6,129347,305.21 x 203.58,r27_clean_route.rst
+r30,"frozen RTL; make signoff in a clean clone of edf39c0 with an empty build folder, pulled to 4f21e84 (views only) during global route; every stage, ECO, final stage, views and the whole sign-off run",signoff (whole run: FAIL on electrical),+3.0,0.0,+2.3,none at global route; allowed in the ECO global route,0,14235.6,129542,305.21 x 203.58,r30_clean_checkout.rst

@@ -12,7 +12,7 @@ It is hardened flat, with 18 SRAM macros, and is the first block built with our 
 
 ![Routed design](runs/layout.png)
 
-The picture is the routed design of run r22 (`runs/runs.csv`): the accumulator columns along the
+The picture is the routed design of run r30 (`runs/runs.csv`), drawn by `make picture`: the accumulator columns along the
 south edge, the spectra, solution, FFT and twiddle memories in the north row, the capture register
 files as two facing pairs on the east side above the PLL keep-out (hatched, south-east), the filter
 and APB logic to the west. Grey cells are buffers and hold delay cells added by the flow; fillers
@@ -20,33 +20,38 @@ are not drawn.
 
 ## Targets and results
 
-The design is **signed off**: the latest whole `signoff run` (run r22, both modes, every corner)
-ends in SIGNOFF PASS with 28 checks passing and no sign-off row in `signoff/pending`. Run r22 hangs
-the SRAMs on the register tree and holds their inputs to 55 ps of hold (commit 9341eea). It rebuilt
-every stage from the floorplan on in run r21's build folder, and ran the final stage and sign-off at
-commit 4adaeb3, whose final stage repairs the last hold shortfall by swapping leaf clock buffers
-(FP-23). Figures on SRAM timing rest on the macros' typical-only views and are estimates. The
-project's own `make signoff` still exits with an error, because requirement 5's slack comparison
-fails (FP-18); that miss stands in `signoff/pending` as the project's own row (`check-rc`, a key
-without a colon, which the sign-off command does not judge). Hold at FF passes by 1.8 ps, at an SRAM
-write-data input.
+Run r30 is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone with an empty build
+folder, at commit edf39c0, pulled to 4f21e84 during global route (that commit changes only the
+views, and no stage up to the final database has other inputs at either commit). It built every
+stage, the timing ECO and the final stage included, and ran the whole sign-off run in both modes at
+every corner. It ends in **SIGNOFF FAIL, on `electrical` alone: 19 pins of one net over the 320 ps slew limit at every corner. Every other check that had reported passes; `routing` was still running when this README was written**. So the present flow is **not signed off**, and release 1.0
+is not named. The run is recorded in `runs/r30_clean_checkout.rst`.
 
-The table gives run r22's figures. The flow has changed since, and no whole run of the changed flow
-has been signed off yet:
+| Figure | Limit or aim | Run r30 (clean checkout, 4f21e84) | Run r22 (last signed off) |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (`electrical`) | SIGNOFF PASS, 28 checks |
+| Setup at 1.0 GHz, SS, extracted | >= 0; aim +10 ps | +3.0 ps (final stage's report; sign-off `slack` passes) | +17.4 ps |
+| Hold, FF, extracted | >= 0; aim +5 ps | +2.3 ps (final stage's report; sign-off `slack` passes) | +1.8 ps |
+| Slew, 320 ps | none over | **19 pins over at every corner**, worst 342.2 ps at SS, 358.8 ps at FF (CL-9) | none over, worst 309.3 ps |
+| Other sign-off checks | pass | pass, `routing` not yet reported | pass |
+| Requirement 5, 1,000 worst endpoints within 15 ps | | 594 off, at most 76.1 ps, layers within 4.8% | 661 off, at most 82.2 ps |
+| Requirement 6, stage margins over 95th-percentile loss | | 140 / 70 / 75 ps against 93.8 / 53.9 / 39.2 | 140 / 70 / 75 ps against 88.5 / 49.2 / 47.0 |
+| Own checks (utilization, SLVT, clock slew, reset and scan simulation) | pass | pass: 52.40% start, 57.35% final, SLVT 1.74%, 30 chains shifted | pass |
+| Stage peak memory | about 40 GB | detailed route 46.0 GB, ECO 48.9 GB | 42 to 48 GB |
+| Whole run on 8 threads | | 4 h 50 min from synthesis to the views; the sign-off run over 55 min more | copied build folders |
 
-- the final stage repairs hold to 5 ps without moving a wire, by leaf buffer swaps and then RVT
-  twins on the hold path (commit b8aeeea; +5.3 ps at FF on r22's ECO database, record r22c, CL-3);
-- the clock tree feeds the two buffered SRAM read clocks from the leaf's parent net and gives each
-  SRAM pin a leaf of its own (commit 93c280a; CK-1, CK-3);
-- routing and the ECO run on 8 threads, and every stage records its time and peak memory;
-- the hand-off views cover both modes at SS, TT and FF, and the LEF leaves the PLL keep-out open.
+Run r30's misses are the slew of one net that the ECO's route of every net made too long for its
+driver (CL-9, 19 pins at every corner, worst 342.2 ps at SS and 358.8 ps at FF) and the setup and hold that the same route took back
+(CL-10: +41.3 to +3.0 ps of setup, +4.1 to -2.8 ps of hold, then +2.3 ps after the final stage's
+swaps). Both come from the ECO's route of every net (FP-20), which run r22 passed with room and run
+r30 did not. Requirement 5 fails in both runs after three attempts (FP-18); it stands in
+`signoff/pending` as the project's own row (`check-rc`, a key without a colon, which the sign-off
+command does not judge), so the project's `make signoff` exits with an error for it as well.
 
-Run r27 built the changed flow from an empty build folder through detailed route
-(`runs/r27_clean_route.rst`); it did not reach the ECO or sign-off. A fit of the parasitic estimate
-over the worst paths brought requirement 5 from 661 to 288 endpoints over 15 ps on r22b (records r23
-to r26), but it distorted the clock tree's estimate in runs r28 and r29, so the flow reads the
-layer-totals fit of r15 again. The run that signs the changes off, `make signoff` from a clean
-checkout, is the next step.
+The larger table gives run r22's figures, the last whole run that ends in SIGNOFF PASS (both modes,
+every corner, 28 checks, no sign-off row pending). Run r22 rebuilt every stage from the floorplan
+on in run r21's build folder at commit 9341eea and ran the final stage and sign-off at 4adaeb3.
+Figures on SRAM timing rest on the macros' typical-only views and are estimates.
 
 | Target (specification's requirements) | Limit | Result | Run, commit |
 |---|---|---|---|
@@ -82,8 +87,8 @@ into an empty folder and built every stage there. Run r21 copied that build fold
 r21's. Since the constraints changed at 9341eea, r22 rebuilt every stage from the floorplan on, and
 only the technology set-up and synthesis are r19's, whose inputs have not changed. The first
 sign-off run at 9341eea was stopped once the ECO read -1.0 ps of hold; the final stage, GDS, views
-and the whole sign-off run then ran again at 4adaeb3 on the same ECO database. Since 4adaeb3 the
-repository has changed in documents only.
+and the whole sign-off run then ran again at 4adaeb3 on the same ECO database. The flow has changed
+since; run r30 is its clean-checkout run.
 
 ## What is closed and what is open
 
@@ -151,17 +156,18 @@ Closed:
 
 Open:
 
-- No whole run of the present flow is signed off, and `make signoff` has not yet run from a clean
-  checkout through every stage; run r19 is the last clean-clone build of every stage. Release 1.0
-  is not named.
-- Hold at FF passes by 1.8 ps in run r22. The ECO repairs hold on the first routes and then routes
-  every net again, which took back up to 8 ps (-1.0 ps after the ECO). This OpenROAD has no
-  incremental detailed route: routing again only the nets of a second hold repair worked through
-  every region and needed more memory than a route from scratch (CL-2). So the final stage now
-  repairs the shortfall to 5 ps without moving a wire (CL-3): +5.3 ps at FF on r22's ECO database,
-  not yet signed off. The cause remains.
-- Detailed routing and the ECO peak at 42 to 48 GB on a 48 GB machine with 16 GB of swap,
-  whatever the thread count or allocator (CL-1). Nothing large may run beside them.
+- Run r30, `make signoff` from a clean checkout through every stage, is not signed off (SIGNOFF FAIL (`electrical`)).
+  One net's slew after the ECO's route (CL-9) and the setup and hold that this route takes back
+  (CL-10) are the misses. Release 1.0 is not named.
+- Hold: the ECO repairs hold on the first routes and then routes every net again, which took back
+  8 ps in run r22 and 7 ps in run r30. This OpenROAD has no incremental detailed route: routing
+  again only the nets of a second hold repair worked through every region and needed more memory
+  than a route from scratch (CL-2). So the final stage repairs the shortfall to 5 ps without moving
+  a wire (CL-3). In run r30 it brought hold from -2.8 to +2.3 ps at FF and stopped there, since
+  setup, at +3.0 ps, left no room; the +5 ps aim with +10 ps of setup is not reached.
+- Detailed routing and the ECO peak at 42 to 49 GB on a 48 GB machine with 16 GB of swap,
+  whatever the thread count or allocator (CL-1); in run r30 46.0 and 48.9 GB. The aim of about
+  40 GB is not reached. Nothing large may run beside them.
 - Of the nearest-leaf review's findings, CK-1, CK-8, CK-9 and CK-11 are fixed at the clock tree
   (commit 93c280a, not yet routed). CK-2 (the distance threshold as a step) stays open, and CK-3's
   rule changes no leaf on r22's placement, so the join that gives 53.4 ps of register clock slew at
@@ -169,16 +175,18 @@ Open:
 - Requirement 5 fails on slack after three attempts (FP-18, records r23 to r26). The estimate gives
   each pin its own M2 branch to its gcell, so many-load nets come out too fast in resistance, and
   the error is per net, which no per-layer figure reaches. The flow's fit from layer totals leaves
-  661 of run r22's 1,000 worst endpoints more than 15 ps off. The best attempt, a fit over the worst
+  661 of run r22's 1,000 worst endpoints more than 15 ps off, and 594 of run r30's (at most
+  76.1 ps). The best attempt, a fit over the worst
   paths of run r21, leaves 288 on run r22b (at most 64.7 ps, every layer within 2.4%), but it
   compensates with resistances at a quarter or four times their totals figures and distorted the
   clock tree's estimate (runs r28, r29), so the flow does not read it. A lower fanout limit and a
   clock tree routed from M2 are the next steps; both need a new run. `make signoff` exits with an
   error for this alone.
-- The timing ECO routes the whole design again (about 58 minutes, 48 GB): routing only the touched
-  nets among the kept wires failed in this OpenROAD (2.7 million violations in the first pass). Its
-  global routes may end congested; the detailed route after them ended with no violations in runs
-  r18, r19, r21 and r22. The detailed route does not repeat exactly on 12 threads.
+- The timing ECO routes the whole design again (its route about 60 to 90 minutes, 48 GB): routing
+  only the touched nets among the kept wires failed in this OpenROAD (2.7 million violations in the
+  first pass). Its global routes may end congested; the detailed route after them ended with no
+  violations in runs r18, r19, r21, r22 and r30. Placement repeats byte for byte between clean
+  clones on 8 threads (runs r27 and r30); the detailed route was not repeated on 8 threads.
 - IR drop passes with little room: VDD 2.44% at a capture register file on the east edge, VSS 2.33%
   at the twiddle memory, against 2.5%.
 - Algorithm findings without a fix: narrowband traffic is corrected only partly (R4-2, R5-2), a
