@@ -128,13 +128,18 @@ is SIGNOFF FAIL, for ``electrical`` alone:
 - slew: 19 pins over 320 ps in each mode at SS, TT and FF, all on ``place10452``'s net (worst
   ``_140168_/B1`` at 342.2 ps at SS, 343.2 ps at TT and 358.8 ps at FF; CL-9).
 
-Every other check that had reported when this record was written passes: ``size``,
-``structure``, ``bench``, ``design``, ``coverage``, ``equiv``, ``placement``, ``grid``, ``lvs``,
-``crossings``, ``gatesim``, ``mutants``, ``drc``, ``power``, ``rtl``, ``parasitics``, ``slack``
-(setup and hold in both modes at every corner), ``corners``, ``macros``, ``constrained``,
-``exceptions``, ``clocks``, ``sdc`` and ``ir``. The ``routing`` check was still running 55
-minutes into the sign-off run; its result and the run's recorded figures follow in the next
-revision of this record. Antenna is not judged, since the kit has no antenna rules.
+Every other check passes (26 in all): ``size``, ``structure``, ``bench``, ``design``,
+``coverage``, ``equiv``, ``placement``, ``grid``, ``lvs``, ``crossings``, ``gatesim``,
+``mutants``, ``drc``, ``power`` (159.9 mW), ``rtl``, ``parasitics``, ``slack`` (setup +3.0 ps at SS
+and hold +2.3 ps at FF in both modes), ``corners``, ``macros``, ``constrained``, ``exceptions``,
+``clocks``, ``sdc``, ``ir``, ``routing`` and ``goals``. Antenna is not judged, since the kit has no
+antenna rules, and the lock check does not apply in a clone. The sign-off run took 63 minutes.
+``runs/signoff.csv`` keeps run r22's figures, since r30 is not signed off; r30's recorded figures
+stay in its build folder.
+
+.. code-block:: text
+
+   SIGNOFF FAIL precorrector (not signed off): 26 passed; failed: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 After ``make views`` had run in the old make, ``make check-models`` (new at 4f21e84) passed on all
 six models and ``make check-models-fault`` failed as it should.

@@ -24,21 +24,21 @@ Run r30 is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone with
 folder, at commit edf39c0, pulled to 4f21e84 during global route (that commit changes only the
 views, and no stage up to the final database has other inputs at either commit). It built every
 stage, the timing ECO and the final stage included, and ran the whole sign-off run in both modes at
-every corner. It ends in **SIGNOFF FAIL, on `electrical` alone: 19 pins of one net over the 320 ps slew limit at every corner. Every other check that had reported passes; `routing` was still running when this README was written**. So the present flow is **not signed off**, and release 1.0
+every corner. It ends in **SIGNOFF FAIL, on `electrical` alone** (19 pins of one net over the 320 ps slew limit at every corner), with 26 checks passing (the sign-off run took 63 minutes; the lock check does not apply in a clone)****. So the present flow is **not signed off**, and release 1.0
 is not named. The run is recorded in `runs/r30_clean_checkout.rst`.
 
 | Figure | Limit or aim | Run r30 (clean checkout, 4f21e84) | Run r22 (last signed off) |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL (`electrical`) | SIGNOFF PASS, 28 checks |
-| Setup at 1.0 GHz, SS, extracted | >= 0; aim +10 ps | +3.0 ps (final stage's report; sign-off `slack` passes) | +17.4 ps |
-| Hold, FF, extracted | >= 0; aim +5 ps | +2.3 ps (final stage's report; sign-off `slack` passes) | +1.8 ps |
+| Setup at 1.0 GHz, SS, extracted | >= 0; aim +10 ps | +3.0 ps in both modes | +17.4 ps |
+| Hold, FF, extracted | >= 0; aim +5 ps | +2.3 ps in both modes | +1.8 ps |
 | Slew, 320 ps | none over | **19 pins over at every corner**, worst 342.2 ps at SS, 358.8 ps at FF (CL-9) | none over, worst 309.3 ps |
-| Other sign-off checks | pass | pass, `routing` not yet reported | pass |
+| Other sign-off checks | pass | 26 pass, power 159.9 mW | pass, power 159.9 mW |
 | Requirement 5, 1,000 worst endpoints within 15 ps | | 594 off, at most 76.1 ps, layers within 4.8% | 661 off, at most 82.2 ps |
 | Requirement 6, stage margins over 95th-percentile loss | | 140 / 70 / 75 ps against 93.8 / 53.9 / 39.2 | 140 / 70 / 75 ps against 88.5 / 49.2 / 47.0 |
 | Own checks (utilization, SLVT, clock slew, reset and scan simulation) | pass | pass: 52.40% start, 57.35% final, SLVT 1.74%, 30 chains shifted | pass |
 | Stage peak memory | about 40 GB | detailed route 46.0 GB, ECO 48.9 GB | 42 to 48 GB |
-| Whole run on 8 threads | | 4 h 50 min from synthesis to the views; the sign-off run over 55 min more | copied build folders |
+| Whole run on 8 threads | | 4 h 50 min from synthesis to the views, then 63 min of sign-off | copied build folders |
 
 Run r30's misses are the slew of one net that the ECO's route of every net made too long for its
 driver (CL-9, 19 pins at every corner, worst 342.2 ps at SS and 358.8 ps at FF) and the setup and hold that the same route took back
