@@ -24,7 +24,7 @@ Run r30 is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` in a fresh clone with
 folder, at commit edf39c0, pulled to 4f21e84 during global route (that commit changes only the
 views, and no stage up to the final database has other inputs at either commit). It built every
 stage, the timing ECO and the final stage included, and ran the whole sign-off run in both modes at
-every corner. It ends in **SIGNOFF FAIL, on `electrical` alone** (19 pins of one net over the 320 ps slew limit at every corner), with 26 checks passing (the sign-off run took 63 minutes; the lock check does not apply in a clone)****. So the present flow is **not signed off**, and release 1.0
+every corner. It ends in **SIGNOFF FAIL, on `electrical` alone** (19 pins of one net over the 320 ps slew limit at every corner), with 26 checks passing (the sign-off run took 63 minutes; the lock check does not apply in a clone). So the present flow is **not signed off**, and release 1.0
 is not named. The run is recorded in `runs/r30_clean_checkout.rst`.
 
 | Figure | Limit or aim | Run r30 (clean checkout, 4f21e84) | Run r22 (last signed off) |
@@ -156,7 +156,7 @@ Closed:
 
 Open:
 
-- Run r30, `make signoff` from a clean checkout through every stage, is not signed off (SIGNOFF FAIL (`electrical`)).
+- Run r30, `make signoff` from a clean checkout through every stage, ends in SIGNOFF FAIL on `electrical`.
   One net's slew after the ECO's route (CL-9) and the setup and hold that this route takes back
   (CL-10) are the misses. Release 1.0 is not named.
 - Hold: the ECO repairs hold on the first routes and then routes every net again, which took back
