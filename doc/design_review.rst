@@ -1112,12 +1112,15 @@ with the flow's own scripts (record r22c) and by the views and RC work of the sa
        this net came out too long for its driver. The final stage's LVT to SLVT swap of the driver
        was not enough, and no swap that keeps the wires can mend it.
      - serious
-     - Not fixed. A slew repair after the ECO's route needs a buffer and a route of the nets it
-       splits, which this OpenROAD does only by working every region again (CL-2). A tighter slew
-       margin on the ECO's global routes, or a lower fanout limit on the nets that the ECO buffers,
-       is the next change to judge at the ECO.
-     - final stage report and sign-off ``electrical`` of run r30
-     - open
+     - On the first routes this net read 273 ps at SS at its loads and after the ECO's route
+       361 ps, 32% more, where the ECO's slew margin of 10% (288 ps) had left it alone. Commit
+       c96e18e sets that margin to 25% (240 ps), which covers a change of 33%: the ECO then
+       buffered 103 nets (18 in r30), and no pin was over 310 ps after its route. A slew repair
+       after the ECO's route would need a buffer and a route of the nets it splits, which this
+       OpenROAD does only by working every region again (CL-2), so the margin is the fix.
+     - final stage report and sign-off ``electrical`` of run r30; run r31 (r30's routed
+       database, ECO onward at c96e18e): SIGNOFF PASS, worst slew 296.7 ps at SS
+     - fixed (run r31; a clean-checkout run at this commit is still to come)
    * - CL-10
      - In run r30 the ECO repaired setup to +41.3 ps and hold to +4.1 ps on its first routes, and
        its route of every net took that back to +3.0 ps and -2.8 ps. The final stage's swaps
@@ -1126,7 +1129,12 @@ with the flow's own scripts (record r22c) and by the views and RC work of the sa
        ``u_solver.u_cmac.in_a_re[17]``, four fanout buffers) is launched 68.5 ps after its capture
        clock. Run r22, from the same placement flow in copied build folders, ended at +17.4 ps.
      - serious
-     - Not fixed. The loss is the re-route of every net (FP-20); the ECO's setup margin of 40 ps
-       did not cover it here. Keeping the first routes of untouched nets failed before (CL-2).
-     - ECO and final stage reports of run r30
-     - open
+     - Setup fixed by margin: commit c96e18e raises the ECO's setup margin to 50 ps. In run r31
+       the ECO repaired setup to +51.5 ps, its route took back 34.5 ps, and setup ended at
+       +17.0 ps, over the +10 ps floor. Hold is not fixed: the route took back 8.0 ps again
+       (+4.1 to -3.9 ps), and the final stage's swaps reached +1.8 ps at FF, where the last
+       endpoint's launching flop cannot be swapped without lowering the design's worst hold. The
+       loss is the re-route of every net (FP-20); keeping the first routes of untouched nets
+       failed before (CL-2).
+     - ECO and final stage reports of runs r30 and r31
+     - setup fixed (run r31); hold aim of +5 ps open
