@@ -48,17 +48,21 @@ include scripts/rc.mk
 # and fails where any of them fails. Only SIGNOFF PASS passes, so an open item on the pending list
 # fails too. The sign-off verdict is in build/signoff/precorrector/. SIGNOFF_FLAGS=--record writes the
 # run's main figures into runs/signoff.csv, for a later run to be held to.
+# The own checks read only what the flow built, not what the sign-off run writes, so they run beside
+# it into build/signoff/checks.log, which is printed when both have ended and names each failed check.
 .PHONY: signoff
 SIGNOFF_CHECKS = own-checks check-rc check-margins
 signoff: $(FINAL_GDS) views
 	@status=0; \
 	mkdir -p build/signoff; \
+	( failed=0; for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; failed=1; }; \
+	  done; exit $$failed ) > build/signoff/checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/precorrector.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/precorrector \
 	    | tee build/signoff/precorrector.log || status=1; \
 	tail -1 build/signoff/precorrector.log | grep -q "^SIGNOFF PASS" || status=1; \
-	for check in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
-	done; \
+	wait $$checks || status=1; \
+	cat build/signoff/checks.log; \
 	exit $$status
 
 # MODEL AND BENCH VECTORS
