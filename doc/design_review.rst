@@ -1040,9 +1040,10 @@ with the flow's own scripts (record r22c) and by the views and RC work of the sa
        from -1.0 to +5.3 ps at FF with setup unchanged at +17.4 ps at SS, and an extraction of the
        final database timed at FF alone reads +5.3 ps. The cause, a repair timed on routes that
        the ECO replaces, remains (CL-2).
-     - final stage at b8aeeea on run r22's ECO database (record r22c); sign-off of the next full
-       run
-     - fixed on run r22's database; sign-off open
+     - final stage at b8aeeea on run r22's ECO database (record r22c); run r31's final stage and
+       sign-off
+     - fixed on run r22's database; in run r31 the same swaps reached only +1.8 ps (CL-10), so
+       the 5 ps aim stays open
    * - CL-4
      - The final stage's own report read the extraction once without a corner and showed +3.7 ps
        of hold at FF where the same database, extracted and timed with the fast corner alone,

@@ -5,7 +5,11 @@ The SoC holds eight copies of ``precorrector``, one per interleaved DAC.
 Each copy is a flat hard block with its own three clocks, three resets and an APB4 slave port.
 These notes give what the chip has to provide around it.
 Ports, registers and their behaviour are specified in the interface document.
-Each figure names the run that made it. Run r22 is the signed-off run of the frozen RTL.
+Each figure names the run that made it. Run r31 is the signed-off run of the frozen RTL.
+Run r31 took its stages up to detailed route from run r30 and ran the timing ECO, the final
+stage, the extraction, the views and the sign-off on that routed database with the ECO's present
+settings.
+It is therefore not a clean-checkout run.
 
 Clocks
 ------
@@ -46,7 +50,7 @@ better.
 This is a known limitation of the design, not fixed (design review, findings S2-4 and R3-2).
 
 The block's clock trees add the following insertion delay from the clock port to the mean arrival
-at the registers (sign-off figures of run r22, extracted).
+at the registers (sign-off figures of run r31, extracted).
 The chip must allow for it when it balances the block against its own registers.
 The timing models include it in their arcs, which count from the block's clock pins.
 
@@ -58,17 +62,17 @@ The timing models include it in their arcs, which count from the block's clock p
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 379.5
-     - 294.7
-     - 246.6
+     - 376.1
+     - 292.1
+     - 244.3
    * - ``obs_clk``
-     - 96.5
-     - 71.9
-     - 57.8
+     - 96.2
+     - 71.6
+     - 57.6
    * - ``pclk``
-     - 71.5
-     - 53.3
-     - 42.6
+     - 71.3
+     - 53.1
+     - 42.4
 
 Resets
 ------
@@ -172,15 +176,23 @@ Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF.
 The clock uncertainty is 30 ps of setup for ``clk`` and ``obs_clk``, 120 ps for ``pclk`` and
 300 ps in ``shift``, and 8 ps of hold for every clock, with 5% on-chip variation (10% on the
 macros).
-The registers on port paths are clocked within 50 ps of their clock's mean arrival (run r22:
-26.9 ps for ``clk`` and 12.9 ps for ``obs_clk`` at SS).
+The registers on port paths are clocked within 50 ps of their clock's mean arrival (run r31:
+22.6 ps for ``clk`` and 12.1 ps for ``obs_clk`` at SS).
 
-The block meets these budgets with a setup slack of +17.4 ps at SS and a hold slack of +1.8 ps at
-FF in both modes (run r22, extracted parasitics).
-The worst hold endpoint is inside the block, at an accumulator memory's write-data input.
-The flow's final stage now repairs hold to at least 5 ps at FF without moving a wire; on run r22's
-ECO database it reached +5.3 ps with setup unchanged (design review CL-3). These figures will be
-restated from the release run.
+The block meets these budgets in both modes (run r31, extracted parasitics).
+The worst setup slack is +17.0 ps at SS in ``func``, and the worst hold slack is +1.8 ps at FF in
+both modes (+11.1 ps at TT and +13.6 ps at SS).
+The block's hold margin is therefore 1.8 ps at FF.
+The flow's final stage aims at 5 ps of hold at FF and repairs hold without moving a wire, but in
+run r31 it stopped at +1.8 ps, because a swap of the last endpoint's launching flop would have
+lowered the design's worst hold (design review CL-10).
+The worst hold endpoint is inside the block, at the scan input of
+``u_accumulator.g_slice[6].u_slice.g_held[0].held[22]``, a working register of an accumulator
+slice.
+It is launched by the flop before it on its scan chain (``u_solver.u_cmac.s0_b_re[13]``) with no
+cell between them, and its clock comes through the slice's clock gate 30.1 ps later.
+No other endpoint holds by less than 5 ps, and the next is an accumulator memory's write-data input
+at +5.0 ps.
 Hold inside a block can read a few picoseconds worse when the chip times it flat than when the
 block is timed alone, because the clock arrives at the block pin through the chip's own tree and
 wires.
@@ -227,7 +239,7 @@ periods).
      - Registers
      - Combinational
      - Of it leakage
-   * - ``func`` (run r22)
+   * - ``func`` (run r31)
      - 159.9
      - 115.5
      - 19.1
@@ -249,7 +261,7 @@ SRAMs, which the sign-off configuration adds because the IR-drop target takes ea
 The activity comes from a simulation without cell delays, so glitch power is left out.
 Power in ``shift`` was not measured, since no workload runs the scan chains.
 
-Static IR drop is signed off at 2.5% per rail at this power, and run r22 reads 2.44% on VDD and
+Static IR drop is signed off at 2.5% per rail at this power, and run r31 reads 2.44% on VDD and
 2.33% on VSS.
 The chip's own grid and bumps drop in series with the block, so the chip's budget must leave the
 block this share.
@@ -308,7 +320,7 @@ Chains 0 to 27 shift on ``clk``, chain 28 on ``obs_clk`` and chain 29 on ``pclk`
 mixes clocks, so no lockup latches are needed.
 The reset synchronizers' flops are off the chains.
 A full load or unload takes 582 shift clocks on every clock port, and the scan shift simulation of
-run r22's routed netlist shifted all 30 chains with 646 shift clocks.
+run r31's routed netlist shifted all 30 chains with 646 shift clocks.
 An inverting chain gives at ``scan_out`` the complement of the bit shifted in at ``scan_in``.
 
 .. include:: integration/scan_chains.rst
@@ -349,9 +361,9 @@ The ``shift`` models are written with the scan enable held at the scan flops rat
 ``scan_en``, because the timer passes no rising edge through the kit's clock gate once its ``SE``
 pin is held at 1, and the registers behind the 42 clock gates would go untimed. In these models
 ``scan_en`` therefore carries the clock gates' test-enable setup and hold checks against ``clk``
-(run r22b at SS: 329.4 ps of setup and 7.2 ps of hold slack), while the ``shift`` constraints
-still hold it at 1. ``make views`` checks that every port of every model has an arc, except the
-supplies, the ports that the mode holds and the unread ``paddr[1:0]`` and ``pprot``.
+(run r31 at SS: a setup time of 334.0 ps and a hold time of -1.8 ps), while the ``shift``
+constraints still hold it at 1. ``make views`` checks that every port of every model has an arc,
+except the supplies, the ports that the mode holds and the unread ``paddr[1:0]`` and ``pprot``.
 Port timing in the models counts from the block's clock pins, and the block's budgets count from
 the mean clock arrival at its registers (Precorrector specification, section Clocks, resets and
 modes), so the chip's clock tree must deliver each clock to the block pin with the latency that the

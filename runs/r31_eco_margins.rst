@@ -103,8 +103,8 @@ The whole sign-off run, both modes, every corner, ``-j 8``, 60 minutes:
 
    SIGNOFF PASS precorrector: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-- ``slack``: setup +17.0 ps at SS, hold +1.8 ps at FF (+11.1 at TT, +13.6 at SS), equal in both
-  modes.
+- ``slack``: setup +17.0 ps at SS in ``func`` (+5.35 ns in ``shift``), hold +1.8 ps at FF
+  (+11.1 at TT, +13.6 at SS), equal in both modes.
 - ``electrical``: no pin over 320 ps; worst ``_128740_/A3`` at 296.7 ps at SS, 286.3 at TT and
   287.6 at FF; capacitance at most 15.95 fF against 23.04.
 - ``clocks``: register clock slew 53.2 ps at TT (limit 60, ``u_capture.u_stream.second_sample[9]``),

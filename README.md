@@ -34,7 +34,7 @@ that release 1.0 needs, and release 1.0 is not named. The run is recorded in
 | Figure | Limit or aim | Run r31 (c96e18e; ECO onward on r30's routes) | Run r30 (clean checkout, 4f21e84) |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | SIGNOFF FAIL (`electrical`) |
-| Setup at 1.0 GHz, SS, extracted | >= 0; aim +10 ps | +17.0 ps in both modes | +3.0 ps |
+| Setup at 1.0 GHz, SS, extracted | >= 0; aim +10 ps | +17.0 ps in `func` | +3.0 ps |
 | Hold, FF, extracted | >= 0; aim +5 ps | +1.8 ps in both modes (aim not met, CL-10) | +2.3 ps |
 | Slew, 320 ps | none over | none over, worst 296.7 ps at SS | 19 pins over, worst 358.8 ps at FF (CL-9) |
 | Other sign-off checks | pass | all pass, power 159.9 mW | 26 pass, power 159.9 mW |
@@ -64,7 +64,7 @@ views and are estimates.
 | Transmit-to-DAC latency, fixed | 8 cycles | 7 at every word | r31 sign-off bench |
 | Bench runs, coverage, mutants | all pass; 90%; 26 of 30 and 14 of 20 | pass; 99.7% lines, 98.7% branches; 27 of 30 and 16 of 20 | r31 sign-off |
 | Gate-level bench on the synthesized and final netlists, equivalence, LVS | pass | pass (LVS traces the GDS metal to the cells' pins, since the kit has no LVS deck; antenna is not judged, since the kit has no antenna rules) | r31 sign-off |
-| Setup at 1.0 GHz, SS, extracted | >= 0 | +17.0 ps in both modes | r31 sign-off, c96e18e |
+| Setup at 1.0 GHz, SS, extracted | >= 0 | +17.0 ps in `func` (`shift` at 100 MHz: +5.35 ns) | r31 sign-off, c96e18e |
 | Hold, FF, extracted | >= 0 | +1.8 ps in both modes (+11.1 at TT, +13.6 at SS), SRAM inputs held to 55 ps | r31 sign-off |
 | Slew, 320 ps; capacitance | none over | none over, worst 296.7 ps at SS; capacitance at most 15.95 fF against 23.04 | r31 sign-off |
 | Clock slew at TT, 60 ps, register clock pins | none over | 53.2 ps, on a leaf shared with an SRAM clock pin (CK-3); SRAM clock pins at most 55.3 ps at SS | r31 sign-off, own clock report |
@@ -137,8 +137,8 @@ Closed:
   the stacked memories (FP-8); the block-wide tie nets are gone (FP-12); clock slew at register
   clock pins at TT passes (30.4 ps in r21, 53.4 ps in r22 with the SRAM joins) since the tree is
   built without obstruction handling.
-- Timing and IR drop pass at sign-off: setup +17.0 ps at SS and hold +1.8 ps at FF in both modes
-  in r31, after the timing ECO and the final stage's hold repair (FP-11, FP-15, FP-23, CL-10); VDD 2.44%
+- Timing and IR drop pass at sign-off: setup +17.0 ps at SS in `func` and hold +1.8 ps at FF in
+  both modes in r31, after the timing ECO and the final stage's hold repair (FP-11, FP-15, FP-23, CL-10); VDD 2.44%
   and VSS 2.33% since the core's M5 straps stand every 5 um per rail and cross the first
   row's rail over each macro (FP-9, FP-13, DR-9).
 - Slew passes at every corner since the ECO repairs slew on the estimates of its own global routes
