@@ -142,6 +142,48 @@ Run by the same ``make signoff`` after the sign-off run:
    FAIL slack:difference: 608 of 1000 differ by more than 15 ps
    PASS groute:margin: 75.0 ps written, 95th-percentile loss to route 39.2 ps over the 1000 worst endpoints
 
+Trial: first routes after two router passes
+-------------------------------------------
+
+The detailed-route stage's wires serve only the ECO's extraction, since the ECO routes every net
+again. A trial ran the detailed route on r30's global routes (``groute.odb``, equal to r31's)
+with ``-droute_end_iter 1``, which stops after the router's second pass (47,796 and then 10,818
+violations), extracted it and timed it against r30's clean first routes on the same extraction
+rules, outside the flow, beside r31's own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clean first routes (r30, 8 passes)
+     - After two passes (trial)
+   * - Setup WNS / hold WNS, extracted (ps)
+     - -13.1 / -12.7
+     - -14.7 / -13.5
+   * - Setup change at the 1,000 worst endpoints (ps)
+     -
+     - mean 2.1, 95th percentile 5.3, at most 21.5
+   * - Hold change at the 1,000 worst hold endpoints (ps)
+     -
+     - mean 0.8, 95th percentile 2.7, at most 7.4
+   * - Load pins over 240 / 288 / 320 ps at SS
+     - 960 / 194 / 68
+     - 959 / 208 / 79
+   * - Slew change at the 4,584 pins over 200 ps
+     -
+     - mean 2.5%, 95th percentile 7.6%, at most 17.0%
+   * - Router time, peak memory
+     - 84 min, 46.0 GB (r30, alone)
+     - 59 min, 44.2 GB (sharing the machine)
+
+The two-pass routes differ from the clean ones far less than the ECO's own route does (34.5 ps of
+setup and up to 32% of slew), so the stage now stops there (``first_route_end_iteration 1``,
+after this run). In r30 the first two passes took 54 of the router's 84 minutes. Whether the ECO
+then repairs as well was not run; the next full run shows it.
+
+The clock tree was also built again from r30's placement in another clone of c96e18e (run
+r31rep, 8 threads): ``cts.odb`` came out byte for byte equal to r30's.
+
 What it decided
 ---------------
 

@@ -8,5 +8,5 @@ source $block_dir/route.tcl
 
 # DETAILED ROUTE
 # The layers come from set_routing_layers, which load_stage has run.
-detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt -droute_end_iter $first_route_end_iteration -verbose 1
 save_stage route

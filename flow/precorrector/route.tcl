@@ -11,3 +11,9 @@ set route_slew_margin 20
 set route_hold_margin 10
 set route_hold_iterations 600
 set route_end_iteration 64
+
+# The detailed-route stage's wires serve only the ECO's extraction, since the ECO routes every net
+# again, so that stage stops after the router's second pass. On run r30's global routes, two passes
+# timed within 5.3 ps of the clean routes at the 95th percentile of the 1,000 worst endpoints and
+# saved about 30 minutes (record r31).
+set first_route_end_iteration 1

@@ -162,8 +162,10 @@ Open:
   SIGNOFF FAIL on `electrical` (CL-9); run r31, which continues r30's clone from its routed
   database with the ECO's new margins (c96e18e), ends in SIGNOFF PASS. `make signoff` in a fresh
   clone at c96e18e or later with an empty build folder has not been run, so release 1.0 is not
-  named. Such a run takes about 6 hours on 8 threads (r30 and r31: 4 h 50 min to the views, with
-  118 minutes of ECO, then an hour of sign-off).
+  named. Such a run took about 6 hours on 8 threads (r30 and r31: 4 h 50 min to the views, with
+  118 minutes of ECO, then an hour of sign-off and 16 minutes of own checks). Since r31 the
+  detailed-route stage stops after the router's second pass and the own checks run beside the
+  sign-off run, which should bring it to about 5 h 30 min; that has not been run through yet.
 - Hold: the ECO repairs hold on the first routes and then routes every net again, which took back
   8 ps in run r22, 7 ps in run r30 and 8 ps in run r31. This OpenROAD has no incremental detailed
   route: routing again only the nets of a second hold repair worked through every region and needed
