@@ -18,10 +18,11 @@ input files and settings, so make ran the technology set-up, synthesis, floorpla
 tree, global route and detailed route of r30 again only in name: their inputs are equal at
 4f21e84 and c96e18e, and the log's first line is ``stamp: eco inputs changed``. The ECO, the final
 stage, GDS, extraction, views, the whole sign-off run and the project's own checks ran at c96e18e.
-So r31 is what ``make signoff`` gives at c96e18e if the clock tree, global route and detailed route
-of a clean clone come out as r30's did. Synthesis, floorplan and placement have been seen to repeat
-byte for byte between clean clones (runs r27 and r30); the later stages have not yet been compared
-between clones at one commit, so r31 is not a clean-checkout run. Nothing else ran beside the ECO.
+So r31 is what ``make signoff`` gives at c96e18e if the detailed route of a clean clone comes out
+as r30's did. Synthesis, floorplan and placement repeat byte for byte between clean clones (runs
+r27 and r30), and the clock tree and global route between r30 and another clone at c96e18e (see
+below); the detailed route was not repeated, so r31 is not a clean-checkout run. Nothing else ran
+beside the ECO.
 
 Stages that ran
 ---------------
@@ -181,8 +182,11 @@ setup and up to 32% of slew), so the stage now stops there (``first_route_end_it
 after this run). In r30 the first two passes took 54 of the router's 84 minutes. Whether the ECO
 then repairs as well was not run; the next full run shows it.
 
-The clock tree was also built again from r30's placement in another clone of c96e18e (run
-r31rep, 8 threads): ``cts.odb`` came out byte for byte equal to r30's.
+The clock tree and global route were also built again from r30's placement in another clone of
+c96e18e (run r31rep, 8 threads, beside the trial): ``cts.odb`` came out byte for byte equal to
+r30's, and ``groute.odb`` has the same instances, masters, places, orientations, connections and
+route guides on every net as r30's (compared with a short odb script), with equal timing reports,
+though the files differ in their bytes. The detailed route and the ECO were not repeated.
 
 What it decided
 ---------------

@@ -25,9 +25,10 @@ sign-off row pending. It ran `make signoff THREADS=8 SIGNOFF_FLAGS=--record` at 
 the clone and build folder of run r30, copied whole, so make ran again only what changed: the
 timing ECO (its slew and setup margins, c96e18e), the final stage, GDS, views, the whole sign-off
 run and the project's own checks. The stages up to detailed route are run r30's, built from a
-clean checkout at 4f21e84 with the same inputs. Synthesis, floorplan and placement have been seen
-to repeat byte for byte between clean clones; the clock tree, global route and detailed route have
-not yet been compared between clean clones at one commit. So r31 is **not** the clean-checkout run
+clean checkout at 4f21e84 with the same inputs. Synthesis, floorplan, placement and the clock
+tree have been seen to repeat byte for byte between clean clones, and global route in every
+instance, connection and route guide (r31rep); the detailed route and the ECO have not been
+repeated. So r31 is **not** the clean-checkout run
 that release 1.0 needs, and release 1.0 is not named. The run is recorded in
 `runs/r31_eco_margins.rst`; `runs/signoff.csv` holds its figures.
 
