@@ -1139,3 +1139,38 @@ with the flow's own scripts (record r22c) and by the views and RC work of the sa
        failed before (CL-2).
      - ECO and final stage reports of runs r30 and r31
      - setup fixed (run r31); hold aim of +5 ps open
+   * - CL-11
+     - The hold repair stops short of its margin at scan inputs. In run r31's ECO the repair
+       reached +5.2 ps by its 50th iteration and then left its worst endpoint, the scan input of
+       ``u_accumulator.g_slice[0].u_slice.g_held[0].held[33]``, at +4.1 ps for 980 more
+       iterations while it put about 150 more hold buffers elsewhere, and ended with RSZ-0064
+       against its 12 ps margin. Run r32's global-route repair stopped in the same way at +2.7 ps
+       on the scan input of ``u_accumulator.g_slice[6].u_slice.g_held[0].held[59]``. On run
+       r31's ECO database, extracted after its route and timed with the flow's constraints, run
+       r31's last hold endpoint (the scan input of
+       ``u_accumulator.g_slice[6].u_slice.g_held[0].held[22]``, -2.4 ps at FF there) is driven
+       straight from the ``QN`` of ``u_solver.u_cmac.s0_b_re[13]``, a chain's step from the solver
+       into an accumulator slice, with no cell between them, and its clock arrives 31.7 ps after
+       the launching flop's at FF. That pin has 792 ps of setup slack at SS, and the driver's
+       other loads hold by 80 to 130 ps, so neither setup nor the other loads bar a delay cell in
+       front of it.
+     - minor
+     - None in this release. Proposed: after the ECO's hold repair, put a hold delay cell in front
+       of each scan input still under the margin (``insert_buffer -load_pins``), before the ECO's
+       route. Not run; it needs a whole ECO (about two hours at 49 GB) to judge.
+     - ECO log of run r31; global-route log of run r32; a timing probe on run r31's ECO database
+     - open
+   * - CL-12
+     - Placement does not repeat byte for byte between clean clones on 8 threads. In run r32 (a
+       clean clone at cf5b6a0) the netlist and ``floorplan.odb`` equal run r30's, but
+       ``place.odb`` differs in one register's orientation
+       (``u_capture.u_correlate.totals[622]``, ``MY`` against ``R0``, at the same place), with
+       every net's connections equal. The stages after it then differ: run r32's global route
+       read +13.7 ps of setup and -1.4 ps of hold where run r30's read +5.1 and -5.9 ps. Runs r27
+       and r27rep had shown the same kind of difference in one register's mirroring; runs r27,
+       r30 and r31rep had placed byte for byte alike.
+     - minor
+     - None: each run's figures are its own, and a rerun may land a few picoseconds apart. The
+       README and the run record say what repeated.
+     - ``place.odb`` of runs r30 and r32, compared instance by instance and net by net
+     - open
