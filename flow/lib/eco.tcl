@@ -37,6 +37,52 @@ proc clear_wires {nets} {
     return $cleared
 }
 
+# HOLD DELAY CELLS AT SCAN INPUTS
+# The resizer's hold repair judges a delay cell at a driver against the setup slack of the driver's
+# worst load. A scan input driven straight from another register's output shares its driver with that
+# register's functional loads, whose setup is tight, so the repair leaves it under its margin even
+# when the scan input itself has hundreds of ps of setup slack (CL-11). Each scan input still under
+# margin_ps gets a delay cell of its own in front of it (the driver's other loads stay on the driver),
+# as long as its own setup slack exceeds setup_floor_ps; a further round puts another in front of it
+# if it is still under the margin. Writes what it did to file and returns the number of cells added.
+proc delay_scan_inputs {margin_ps setup_floor_ps cell rounds file} {
+    set out [open $file w]
+    puts $out "# Scan inputs holding by less than $margin_ps ps, each given a $cell of its own, at most $rounds rounds."
+    set added 0
+    set master [get_lib_cells */$cell]
+    if {![llength $master]} { error "delay_scan_inputs: no Liberty cell $cell" }
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set endpoints {}
+        foreach path_end [find_timing_paths -path_delay min -slack_max $margin_ps -group_path_count 10000 -endpoint_path_count 1] {
+            set endpoint [get_full_name [get_property $path_end endpoint]]
+            if {[string match */SI $endpoint]} { lappend endpoints $endpoint }
+        }
+        if {![llength $endpoints]} break
+        foreach endpoint $endpoints {
+            set pin [get_pins $endpoint]
+            set hold [get_property $pin slack_min]
+            set setup [get_property $pin slack_max]
+            if {$setup < $setup_floor_ps} {
+                puts $out [format "round %d: %s: hold %.1f ps, setup %.1f ps under %s ps, left" $round $endpoint $hold $setup $setup_floor_ps]
+                continue
+            }
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            set location [$inst getLocation]
+            incr added
+            set name scan_hold_$added
+            insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net \
+                -location [list [um [lindex $location 0]] [um [lindex $location 1]]]
+            set after [get_property [get_pins $endpoint] slack_min]
+            set setup_after [get_property [get_pins $endpoint] slack_max]
+            puts $out [format "round %d: %s: hold %.1f -> %.1f ps, setup %.1f -> %.1f ps by %s" \
+                $round $endpoint $hold $after $setup $setup_after $name]
+        }
+    }
+    puts $out "cells added: $added"
+    close $out
+    return $added
+}
+
 # BEFORE
 read_extraction eco_before
 report_stage eco_before $::env(UNITS)
@@ -91,6 +137,11 @@ repair_design -slew_margin $eco_slew_margin -verbose
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin $eco_hold_margin -max_iterations $eco_hold_iterations -verbose
+if {[info exists eco_scan_hold_cell]} {
+    set added [delay_scan_inputs $eco_hold_margin $eco_scan_hold_setup_floor $eco_scan_hold_cell \
+        $eco_scan_hold_rounds $::env(OUT_DIR)/eco_scan_hold.rpt]
+    puts "eco: $added hold delay cells put in front of scan inputs under the hold margin"
+}
 set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 
 # LEGALISATION

@@ -15,6 +15,13 @@ set eco_hold_margin 12
 # had left it alone. A margin of 25% repairs every net over 240 ps, which covers a 33% change.
 set eco_slew_margin 25
 set eco_hold_iterations 200
+# Scan inputs that hold repair leaves under its margin (CL-11: run r31's ECO stopped at +4.1 ps on one
+# for 980 iterations, run r33's first ECO at +0.7 ps on the same one) each get a delay cell of their
+# own. HB1xp67 added 12.6 ps of hold at FF at two such pins of run r33's routed database, and cost about
+# 20 ps of their setup slack at SS; a pin with less than 150 ps of setup slack is left alone.
+set eco_scan_hold_cell HB1xp67_ASAP7_75t_L
+set eco_scan_hold_setup_floor 150
+set eco_scan_hold_rounds 2
 # Registers on port paths must stay within 5% of the period (50 ps) of their clock's mean arrival at
 # every corner. The ECO delays each one that is more than 30 ps early with buffers on its clock pin,
 # at most three a register; routing again moves the clock wires by a few ps. The test pins reach
