@@ -12,6 +12,14 @@ foreach corner $::flow_corners {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
 
+# SETUP REPAIR
+# The ECO's route of every net can take back more setup than its margin (run r34: from +50 ps on
+# the first routes to -3.1 ps). Cells on the paths still short take a faster threshold voltage.
+# Done before the hold swaps, whose setup floor then guards what this gained.
+set short [swap_setup_paths $setup_swap_target $setup_swap_hold_floor $vt_swap_from $vt_swap_to \
+    $::env(OUT_DIR)/final_setup_swap.rpt]
+puts "final: [llength $short] endpoints have less than $setup_swap_target ps of setup slack after the data path swaps"
+
 # HOLD REPAIR
 # The ECO's own route can take back a few picoseconds of the hold that it repaired on the first
 # routes. Capture clocks of the endpoints still short are made earlier by a faster leaf buffer.

@@ -179,3 +179,59 @@ proc swap_data_paths {target_ps setup_floor_ps from to file} {
     close $out
     return $left
 }
+
+# SETUP REPAIR BY THE DATA PATH ON THE ROUTED DATABASE
+# The ECO repairs setup on its first routes, and its own route of every net takes some of it back
+# (CL-10). For each endpoint whose setup slack is under target_ps, the cells of its worst setup path,
+# from the endpoint back to the launching register, take their twin of a faster threshold voltage,
+# one at a time until the endpoint reaches target_ps. A swap moves no wire. It stays only if the
+# endpoint gains, the design's worst setup is no worse and the design's worst hold stays at least
+# at hold_floor_ps or no worse than before.
+proc setup_endpoints_under {target_ps} {
+    set endpoints {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $target_ps -group_path_count 1000 -endpoint_path_count 1] {
+        lappend endpoints [get_full_name [get_property $path_end endpoint]]
+    }
+    return $endpoints
+}
+
+proc setup_path_cells {endpoint} {
+    set path_end [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max -group_path_count 1] 0]
+    set cells {}
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[catch {sta::sta_to_db_inst [$pin instance]} inst] || $inst eq "NULL"} continue
+        if {[lsearch -exact $cells $inst] < 0} { lappend cells $inst }
+    }
+    return [lreverse $cells]
+}
+
+proc swap_setup_paths {target_ps hold_floor_ps from to file} {
+    set out [open $file w]
+    puts $out "# Cells on the setup paths of endpoints with less than $target_ps ps of setup slack swapped from $from to $to."
+    foreach endpoint [setup_endpoints_under $target_ps] {
+        foreach inst [setup_path_cells $endpoint] {
+            set before [get_property [get_pins $endpoint] slack_max]
+            if {$before >= $target_ps} break
+            set old [[$inst getMaster] getName]
+            set twin [vt_twin $old $from $to]
+            if {$twin eq {}} continue
+            set hold_before [sta::worst_slack -min]
+            set setup_before [sta::worst_slack -max]
+            $inst swapMaster $twin
+            set after [get_property [get_pins $endpoint] slack_max]
+            set hold_after [sta::worst_slack -min]
+            set setup_after [sta::worst_slack -max]
+            set kept [expr {$after > $before && $setup_after >= $setup_before
+                && ($hold_after >= $hold_floor_ps || $hold_after >= $hold_before)}]
+            if {!$kept} { $inst swapMaster [[ord::get_db] findMaster $old] }
+            puts $out [format "%s: %.1f -> %.1f ps by %s %s -> %s; design setup %.1f -> %.1f, hold %.1f -> %.1f; %s" \
+                $endpoint $before $after [$inst getName] $old [$twin getName] $setup_before $setup_after \
+                $hold_before $hold_after [expr {$kept ? "kept" : "undone"}]]
+        }
+    }
+    set left [setup_endpoints_under $target_ps]
+    puts $out "setup endpoints under $target_ps ps after the swaps: [llength $left]"
+    close $out
+    return $left
+}

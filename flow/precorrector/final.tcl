@@ -19,3 +19,11 @@ set hold_swap_target 5.0
 set hold_swap_setup_floor 10
 set hold_swap_rounds 3
 set hold_path_flavour R
+
+# Setup repair without moving a wire. The cells of the worst setup path of each endpoint under
+# 10 ps of setup slack at any corner after the ECO are swapped from LVT to SLVT, one at a time,
+# where the endpoint gains, the worst setup is no worse and the worst hold stays above 0.5 ps or no
+# worse than before. Run r34's ECO route took setup from about +50 ps on the first routes to -3.1 ps
+# at one endpoint (u_solver.u_cmac.in_b_re[1], behind a BUFx2 driving 31 loads at 150 ps of slew).
+set setup_swap_target 10.0
+set setup_swap_hold_floor 0.5
