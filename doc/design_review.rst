@@ -1130,15 +1130,21 @@ with the flow's own scripts (record r22c) and by the views and RC work of the sa
        ``u_solver.u_cmac.in_a_re[17]``, four fanout buffers) is launched 68.5 ps after its capture
        clock. Run r22, from the same placement flow in copied build folders, ended at +17.4 ps.
      - serious
-     - Setup fixed by margin: commit c96e18e raises the ECO's setup margin to 50 ps. In run r31
+     - Setup by margin: commit c96e18e raises the ECO's setup margin to 50 ps. In run r31
        the ECO repaired setup to +51.5 ps, its route took back 34.5 ps, and setup ended at
-       +17.0 ps, over the +10 ps floor. Hold is not fixed: the route took back 8.0 ps again
-       (+4.1 to -3.9 ps), and the final stage's swaps reached +1.8 ps at FF, where the last
-       endpoint's launching flop cannot be swapped without lowering the design's worst hold. The
-       loss is the re-route of every net (FP-20); keeping the first routes of untouched nets
-       failed before (CL-2).
-     - ECO and final stage reports of runs r30 and r31
-     - setup fixed (run r31); hold aim of +5 ps open
+       +17.0 ps, over the +10 ps floor. In run r34 (clean checkout) the route took back 53.8 ps
+       (+50.7 to -3.1 ps, one endpoint, ``u_solver.u_cmac.in_b_re[1]``), more than the margin,
+       so commit 4ad0cd6 gives the final stage a setup repair that moves no wire: the cells of
+       each worst setup path under 10 ps take their SLVT twin one at a time while the endpoint
+       gains and worst setup and hold get no worse; in run r34 five swaps brought setup to
+       +11.8 ps. Hold: the route takes back 7 to 8 ps in every run (r31: +4.1 to -3.9 ps, r34:
+       +3.6 to -3.5 ps); in run r31 the final stage's swaps reached only +1.8 ps at FF, and in run
+       r34, with the scan-input delay cells of CL-11 in place, they reached +6.2 ps at FF on the
+       flow's extraction. The loss is the re-route of every net (FP-20); keeping the first routes
+       of untouched nets failed before (CL-2), so the final stage's swaps carry it.
+     - ECO and final stage reports of runs r30, r31 and r34 (``final_setup_swap.rpt``,
+       ``final_hold_swap_1.rpt``, ``final_hold_path_swap.rpt``); sign-off of run r34
+     - fixed (run r34: setup +11.8 ps, hold +6.2 ps at FF at sign-off); the route still takes back setup and hold, and the final stage makes it up
    * - CL-11
      - The hold repair stops short of its margin at scan inputs. In run r31's ECO the repair
        reached +5.2 ps by its 50th iteration and then left its worst endpoint, the scan input of
@@ -1155,11 +1161,19 @@ with the flow's own scripts (record r22c) and by the views and RC work of the sa
        other loads hold by 80 to 130 ps, so neither setup nor the other loads bar a delay cell in
        front of it.
      - minor
-     - None in this release. Proposed: after the ECO's hold repair, put a hold delay cell in front
-       of each scan input still under the margin (``insert_buffer -load_pins``), before the ECO's
-       route. Not run; it needs a whole ECO (about two hours at 49 GB) to judge.
-     - ECO log of run r31; global-route log of run r32; a timing probe on run r31's ECO database
-     - open
+     - Commit 071d125: after the ECO's hold repair, each scan input still under the 12 ps margin
+       gets a ``HB1xp67`` delay cell of its own (``insert_buffer -load_pins``), where the path's
+       setup slack stays over 150 ps, before the ECO's route (``eco_scan_hold.rpt``). Why the
+       repair stops there is not known; one explanation that fits the probe is that it judges a
+       buffer at the driver by the driver's worst setup load, but that was not verified. In run
+       r34 the repair again stopped at +3.6 ps on ``held[33]``, and the step put delay cells in
+       front of 12 scan inputs (from +3.6 to +11.9 ps each to between +19.0 and +27.1 ps, at a
+       cost of 17 to 32 ps of setup on paths with more than 700 ps to spare). None of the 12 is
+       among the endpoints under 5 ps after the ECO's route. Run r34's global route stopped in
+       the same way at -5.9 ps on another scan input, which the ECO then repaired.
+     - ECO log of run r31; global-route log of run r32; a timing probe on run r31's ECO database;
+       ECO and ``eco_scan_hold.rpt`` of run r34
+     - fixed (run r34)
    * - CL-12
      - Placement does not repeat byte for byte between clean clones on 8 threads. In run r32 (a
        clean clone at cf5b6a0) the netlist and ``floorplan.odb`` equal run r30's, but
@@ -1171,6 +1185,13 @@ with the flow's own scripts (record r22c) and by the views and RC work of the sa
        r30 and r31rep had placed byte for byte alike.
      - minor
      - None: each run's figures are its own, and a rerun may land a few picoseconds apart. The
-       README and the run record say what repeated.
-     - ``place.odb`` of runs r30 and r32, compared instance by instance and net by net
+       README and the run record say what repeated. Runs r33 and r34, clean clones on two
+       machines, placed byte for byte alike (``place.odb``), but their clock-tree databases differ
+       in their bytes with equal instance counts and timing, and from there r33's global route
+       read +20.9 / -1.4 ps where r34's read +5.1 / -5.9 ps, as r30's had, with r30's instance
+       count; r34's two-pass detailed route gave exactly the violations and extracted timing of
+       the trial on r30's global routes. What made r33's clock-tree database differ was not found,
+       since its build folder went with its machine.
+     - ``place.odb`` of runs r30 and r32, compared instance by instance and net by net; stage
+       checksums and summaries of runs r33 and r34
      - open

@@ -27,3 +27,5 @@ r28,frozen RTL; clean clone of 12f08f5 (RC fit over the worst paths); tree estim
 r29,frozen RTL; clean clone of b95b58e (RC fit over the worst paths; tree estimated with M5's layer totals),groute,+4.1,0.0,-29.0,none at global route,,14235.6,129347,305.21 x 203.58,r27_clean_route.rst
 r30,"frozen RTL; make signoff in a clean clone of edf39c0 with an empty build folder, pulled to 4f21e84 (views only) during global route; every stage, ECO, final stage, views and the whole sign-off run",signoff (whole run: FAIL on electrical),+3.0,0.0,+2.3,none at global route; allowed in the ECO global route,0,14235.6,129542,305.21 x 203.58,r30_clean_checkout.rst
 r31,"frozen RTL; r30's clone and build folder pulled to c96e18e (ECO slew margin 25%, setup margin 50 ps); make signoff ran the ECO, final stage, views, the whole sign-off run and the own checks; stages up to detailed route are r30's",signoff (whole run: PASS),+17.0,0.0,+1.8,none at global route; allowed in the ECO global route,0,14235.6,129653,305.21 x 203.58,r31_eco_margins.rst
+r33,"frozen RTL; make signoff in a clean clone of cf5b6a0, pulled to 071d125 before the ECO; stopped in the ECO's route when its machine was shut down",eco (stopped),+9.0 (extracted at detailed route),,-8.9 (extracted at detailed route),none at global route,,14235.6,128283,305.21 x 203.58,r33_clean_checkout.rst
+r34,"frozen RTL; make signoff in a clean clone of 071d125 with an empty build folder, pulled to 4ad0cd6 (final-stage setup swaps) after the ECO; every stage, ECO, final stage, views, the whole sign-off run and the own checks",signoff (whole run: PASS),+11.8,0.0,+6.2,none at global route; allowed in the ECO global route,0,14235.6,129671,305.21 x 203.58,r34_clean_checkout.rst
