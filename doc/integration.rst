@@ -5,11 +5,9 @@ The SoC holds eight copies of ``precorrector``, one per interleaved DAC.
 Each copy is a flat hard block with its own three clocks, three resets and an APB4 slave port.
 These notes give what the chip has to provide around it.
 Ports, registers and their behaviour are specified in the interface document.
-Each figure names the run that made it. Run r31 is the signed-off run of the frozen RTL.
-Run r31 took its stages up to detailed route from run r30 and ran the timing ECO, the final
-stage, the extraction, the views and the sign-off on that routed database with the ECO's present
-settings.
-It is therefore not a clean-checkout run.
+Each figure names the run that made it. Run r34 is the signed-off run of the frozen RTL and of
+release 1.0: ``make signoff`` from a clean checkout with an empty build folder, every stage from
+synthesis to the views and the whole sign-off run.
 
 Clocks
 ------
@@ -50,7 +48,7 @@ better.
 This is a known limitation of the design, not fixed (design review, findings S2-4 and R3-2).
 
 The block's clock trees add the following insertion delay from the clock port to the mean arrival
-at the registers (sign-off figures of run r31, extracted).
+at the registers (sign-off figures of run r34, extracted).
 The chip must allow for it when it balances the block against its own registers.
 The timing models include it in their arcs, which count from the block's clock pins.
 
@@ -62,17 +60,17 @@ The timing models include it in their arcs, which count from the block's clock p
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 376.1
-     - 292.1
-     - 244.3
+     - 375.8
+     - 291.8
+     - 244.1
    * - ``obs_clk``
-     - 96.2
-     - 71.6
-     - 57.6
+     - 96.5
+     - 71.9
+     - 57.9
    * - ``pclk``
-     - 71.3
+     - 71.4
      - 53.1
-     - 42.4
+     - 42.5
 
 Resets
 ------
@@ -176,23 +174,20 @@ Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF.
 The clock uncertainty is 30 ps of setup for ``clk`` and ``obs_clk``, 120 ps for ``pclk`` and
 300 ps in ``shift``, and 8 ps of hold for every clock, with 5% on-chip variation (10% on the
 macros).
-The registers on port paths are clocked within 50 ps of their clock's mean arrival (run r31:
-22.6 ps for ``clk`` and 12.1 ps for ``obs_clk`` at SS).
+The registers on port paths are clocked within 50 ps of their clock's mean arrival (run r34:
+21.9 ps for ``clk`` and 12.1 ps for ``obs_clk`` at SS).
 
-The block meets these budgets in both modes (run r31, extracted parasitics).
-The worst setup slack is +17.0 ps at SS in ``func``, and the worst hold slack is +1.8 ps at FF in
-both modes (+11.1 ps at TT and +13.6 ps at SS).
-The block's hold margin is therefore 1.8 ps at FF.
-The flow's final stage aims at 5 ps of hold at FF and repairs hold without moving a wire, but in
-run r31 it stopped at +1.8 ps, because a swap of the last endpoint's launching flop would have
-lowered the design's worst hold (design review CL-10).
-The worst hold endpoint is inside the block, at the scan input of
-``u_accumulator.g_slice[6].u_slice.g_held[0].held[22]``, a working register of an accumulator
-slice.
-It is launched by the flop before it on its scan chain (``u_solver.u_cmac.s0_b_re[13]``) with no
-cell between them, and its clock comes through the slice's clock gate 30.1 ps later.
-No other endpoint holds by less than 5 ps, and the next is an accumulator memory's write-data input
-at +5.0 ps.
+The block meets these budgets in both modes (run r34, extracted parasitics).
+The worst setup slack is +11.8 ps at SS in ``func``, and the worst hold slack is +6.2 ps at FF in
+both modes (+11.2 ps at TT and at SS).
+The block's hold margin is therefore 6.2 ps at FF.
+The flow's final stage aims at 5 ps of hold at FF and 10 ps of setup at SS, and repairs both
+without moving a wire, by threshold-voltage swaps (design review CL-10).
+The worst hold endpoint is an accumulator memory's address input,
+``u_accumulator.g_slice[3].u_slice.u_memory.u_macro/addr_in[0]``, launched by its address register
+``u_accumulator.g_slice[3].u_slice.u_memory.addr_q[0]``.
+Hold inside a block can read a few picoseconds worse in a chip's flat timing than in the block
+alone, so the chip should check this margin in its own flat timing.
 Hold inside a block can read a few picoseconds worse when the chip times it flat than when the
 block is timed alone, because the clock arrives at the block pin through the chip's own tree and
 wires.
@@ -239,7 +234,7 @@ periods).
      - Registers
      - Combinational
      - Of it leakage
-   * - ``func`` (run r31)
+   * - ``func`` (run r34)
      - 159.9
      - 115.5
      - 19.1
@@ -261,7 +256,7 @@ SRAMs, which the sign-off configuration adds because the IR-drop target takes ea
 The activity comes from a simulation without cell delays, so glitch power is left out.
 Power in ``shift`` was not measured, since no workload runs the scan chains.
 
-Static IR drop is signed off at 2.5% per rail at this power, and run r31 reads 2.44% on VDD and
+Static IR drop is signed off at 2.5% per rail at this power, and run r34 reads 2.44% on VDD and
 2.33% on VSS.
 The chip's own grid and bumps drop in series with the block, so the chip's budget must leave the
 block this share.
@@ -320,7 +315,7 @@ Chains 0 to 27 shift on ``clk``, chain 28 on ``obs_clk`` and chain 29 on ``pclk`
 mixes clocks, so no lockup latches are needed.
 The reset synchronizers' flops are off the chains.
 A full load or unload takes 582 shift clocks on every clock port, and the scan shift simulation of
-run r31's routed netlist shifted all 30 chains with 646 shift clocks.
+run r34's routed netlist shifted all 30 chains with 646 shift clocks.
 An inverting chain gives at ``scan_out`` the complement of the bit shifted in at ``scan_in``.
 
 .. include:: integration/scan_chains.rst
@@ -361,7 +356,7 @@ The ``shift`` models are written with the scan enable held at the scan flops rat
 ``scan_en``, because the timer passes no rising edge through the kit's clock gate once its ``SE``
 pin is held at 1, and the registers behind the 42 clock gates would go untimed. In these models
 ``scan_en`` therefore carries the clock gates' test-enable setup and hold checks against ``clk``
-(run r31 at SS: a setup time of 334.0 ps and a hold time of -1.8 ps), while the ``shift``
+(run r34 at SS: a setup time of 338.6 ps and a hold time of -5.6 ps), while the ``shift``
 constraints still hold it at 1. ``make views`` checks that every port of every model has an arc,
 except the supplies, the ports that the mode holds and the unread ``paddr[1:0]`` and ``pprot``.
 Port timing in the models counts from the block's clock pins, and the block's budgets count from
