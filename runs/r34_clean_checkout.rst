@@ -198,3 +198,19 @@ Run by the same ``make signoff`` beside and after the sign-off run:
    SIGNOFF PASS precorrector: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    FAIL slack:difference: 605 of 1000 differ by more than 15 ps
    PASS groute:margin: 75.0 ps written, 95th-percentile loss to route 41.1 ps over the 1000 worst endpoints
+
+Release run
+-----------
+
+``signoff run signoff/precorrector.toml --release -j 6`` ran on this run's build folder, in a
+separate checkout of 4ad0cd6 where the lock check applies, alongside the sign-off run of
+``make signoff``, in 77 minutes:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS precorrector: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared this run's figures with ``runs/signoff.csv`` of run r31 and found them
+within its tolerance.

@@ -12,7 +12,7 @@ It is hardened flat, with 18 SRAM macros, and is the first block built with our 
 
 ![Routed design](runs/layout.png)
 
-The picture is the routed design of run r31 (`runs/runs.csv`), drawn by `make picture`: the accumulator columns along the
+The picture is the routed design of run r34 (`runs/runs.csv`), drawn by `make picture`: the accumulator columns along the
 south edge, the spectra, solution, FFT and twiddle memories in the north row, the capture register
 files as two facing pairs on the east side above the PLL keep-out (hatched, south-east), the filter
 and APB logic to the west. Grey cells are buffers and hold delay cells added by the flow; fillers
@@ -20,75 +20,85 @@ are not drawn.
 
 ## Targets and results
 
-Run r31 is signed off: **SIGNOFF PASS** in both modes at every corner, 27 checks passing, no
-sign-off row pending. It ran `make signoff THREADS=8 SIGNOFF_FLAGS=--record` at commit c96e18e in
-the clone and build folder of run r30, copied whole, so make ran again only what changed: the
-timing ECO (its slew and setup margins, c96e18e), the final stage, GDS, views, the whole sign-off
-run and the project's own checks. The stages up to detailed route are run r30's, built from a
-clean checkout at 4f21e84 with the same inputs. Synthesis, floorplan, placement and the clock
-tree have been seen to repeat byte for byte between clean clones, and global route in every
-instance, connection and route guide (r31rep); the detailed route and the ECO have not been
-repeated. So r31 is **not** the clean-checkout run
-that release 1.0 needs, and release 1.0 is not named. The run is recorded in
-`runs/r31_eco_margins.rst`; `runs/signoff.csv` holds its figures.
+Run r34 is signed off: **SIGNOFF PASS** in both modes at every corner, 27 checks passing, no
+sign-off row pending. It is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout
+with an empty build folder: commit 071d125 was cloned, every stage from the technology set-up to
+the timing ECO ran there, and after the ECO the clone was pulled to 4ad0cd6, which adds a setup
+repair to the final stage; make then ran the final stage, GDS, extraction, views, the whole
+sign-off run and the project's own checks. The stage stamps hash each stage's inputs, and 4ad0cd6
+changes only the final stage's scripts, so r34 is what `make signoff` gives at 4ad0cd6 from a clean
+checkout. It is recorded in `runs/r34_clean_checkout.rst`; `runs/signoff.csv` holds its figures.
+Requirement 5 stays unmet after three attempts and is the one pending row (`check-rc`, the
+project's own check), so `make signoff` exits with an error for it alone.
 
-| Figure | Limit or aim | Run r31 (c96e18e; ECO onward on r30's routes) | Run r30 (clean checkout, 4f21e84) |
+| Figure | Limit or aim | Run r34 (clean checkout, 4ad0cd6) | Run r31 (c96e18e; ECO onward on r30's routes) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | SIGNOFF FAIL (`electrical`) |
-| Setup at 1.0 GHz, SS, extracted | >= 0; aim +10 ps | +17.0 ps in `func` | +3.0 ps |
-| Hold, FF, extracted | >= 0; aim +5 ps | +1.8 ps in both modes (aim not met, CL-10) | +2.3 ps |
-| Slew, 320 ps | none over | none over, worst 296.7 ps at SS | 19 pins over, worst 358.8 ps at FF (CL-9) |
-| Other sign-off checks | pass | all pass, power 159.9 mW | 26 pass, power 159.9 mW |
-| Requirement 5, 1,000 worst endpoints within 15 ps | | 608 off, at most 72.0 ps, layers within 4.7% (pending) | 594 off, at most 76.1 ps |
-| Requirement 6, stage margins over 95th-percentile loss | | 140 / 70 / 75 ps against 93.8 / 53.9 / 39.2 (r30's stages) | the same |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | SIGNOFF PASS, 27 checks |
+| Setup at 1.0 GHz, SS, extracted | >= 0; aim +10 ps | +11.8 ps in `func` | +17.0 ps |
+| Hold, FF, extracted | >= 0; aim +5 ps | +6.2 ps in both modes | +1.8 ps (aim not met) |
+| Slew, 320 ps | none over | none over, worst 271.5 ps at SS | none over, worst 296.7 ps |
+| Other sign-off checks | pass | all pass, power 159.9 mW | all pass, power 159.9 mW |
+| Requirement 5, 1,000 worst endpoints within 15 ps | | 605 off, at most 100.4 ps, layers within 4.5% (pending) | 608 off, at most 72.0 ps |
+| Requirement 6, stage margins over 95th-percentile loss | | 140 / 70 / 75 ps against 93.8 / 53.9 / 41.1 | 140 / 70 / 75 against 93.8 / 53.9 / 39.2 |
 | Own checks (utilization, SLVT, clock slew, reset and scan simulation) | pass | pass: 52.40% start, 57.39% final, SLVT 1.75%, 30 chains shifted | pass |
-| Stage peak memory | about 40 GB | ECO 48.8 GB; detailed route 46.0 GB (r30) | detailed route 46.0 GB, ECO 48.9 GB |
-| Time on 8 threads | | ECO 118 min, final stage to views 15 min, sign-off 60 min, own checks 16 min | 4 h 50 min from synthesis to the views, then 63 min of sign-off |
+| Stage peak memory | about 40 GB | ECO 48.8 GB, detailed route 45.7 GB (not met) | ECO 48.8 GB, detailed route 46.0 GB |
+| Time on 8 threads | | 4 h 26 min from synthesis to the views (ECO 115 min), then 73 min of sign-off | ECO 118 min, sign-off 60 min |
 
-Run r30's misses came from the ECO's route of every net: one net's slew grew 32% over its first
-route (CL-9), and setup and hold were taken back (CL-10). Run r31's ECO repairs slew on the first
-routes' extraction to 240 ps rather than 288 ps and setup to a 50 ps margin rather than 40 ps;
-after its route no pin is over 310 ps and setup is +17.0 ps. Hold at FF, +1.8 ps, stays short of
-the +5 ps aim: the ECO's route takes back about 8 ps of hold in every run, and the final stage's
-swaps reach the last scan inputs only in part. Requirement 5 fails after three attempts (FP-18);
-it stands in `signoff/pending` as the project's own row (`check-rc`, a key without a colon, which
-the sign-off command does not judge), so the project's `make signoff` exits with an error for it
-alone.
+Run r34's ECO route took back 53.8 ps of setup, more than the ECO's 50 ps margin (-3.1 ps at one
+endpoint), and about 7 ps of hold (CL-10). The final stage now repairs both without moving a wire:
+LVT to SLVT swaps on the worst setup paths (five cells, to +11.8 ps), then faster leaf buffers and
+slower cells on the hold paths (to +6.2 ps). The delay cells that the ECO puts in front of scan
+inputs left under its hold margin (CL-11) kept every such input out of the last hold misses.
 
-The larger table gives run r31's figures. Figures on SRAM timing rest on the macros' typical-only
+The larger table gives run r34's figures. Figures on SRAM timing rest on the macros' typical-only
 views and are estimates.
 
 | Target (specification's requirements) | Limit | Result | Run, commit |
 |---|---|---|---|
-| Capture pair, transformed and accumulated | 10,000 cycles | 8,928 cycles | r31 sign-off bench, 25f805f RTL |
-| Solve and refit of 64 bins | 20,000 cycles | 17,992 cycles (includes the wait for the block boundary) | r31 sign-off bench |
-| Transmit-to-DAC latency, fixed | 8 cycles | 7 at every word | r31 sign-off bench |
-| Bench runs, coverage, mutants | all pass; 90%; 26 of 30 and 14 of 20 | pass; 99.7% lines, 98.7% branches; 27 of 30 and 16 of 20 | r31 sign-off |
-| Gate-level bench on the synthesized and final netlists, equivalence, LVS | pass | pass (LVS traces the GDS metal to the cells' pins, since the kit has no LVS deck; antenna is not judged, since the kit has no antenna rules) | r31 sign-off |
-| Setup at 1.0 GHz, SS, extracted | >= 0 | +17.0 ps in `func` (`shift` at 100 MHz: +5.35 ns) | r31 sign-off, c96e18e |
-| Hold, FF, extracted | >= 0 | +1.8 ps in both modes (+11.1 at TT, +13.6 at SS), SRAM inputs held to 55 ps | r31 sign-off |
-| Slew, 320 ps; capacitance | none over | none over, worst 296.7 ps at SS; capacitance at most 15.95 fF against 23.04 | r31 sign-off |
-| Clock slew at TT, 60 ps, register clock pins | none over | 53.2 ps, on a leaf shared with an SRAM clock pin (CK-3); SRAM clock pins at most 55.3 ps at SS | r31 sign-off, own clock report |
-| Port skew at port registers, 50 ps for `clk` and `obs_clk` | none over | `clk` 22.6 ps at SS, 22.2 at TT, 22.3 at FF; `obs_clk` at most 12.1 ps | r31 sign-off |
-| Static IR drop per rail | 2.5% | VDD 2.44%, VSS 2.33% (DR-9, FP-9, FP-13) | r31 sign-off |
-| DRC (kit deck) and routing rules | none | none | r31 sign-off |
-| Power on the bench's workload | | 159.9 mW, 19.1 mW of it in the clock network | r31 sign-off |
-| Instances | about 50,000 | 110,868 cells synthesized (14,236 um2), 129,653 after the timing ECO | r31 |
-| Die area (locked goal since the RTL freeze) | 63,700 to 65,000 um2 | 64,350.9 um2 | r31 sign-off |
-| Starting utilization, cells and macros over the core less the keep-out | 52% | 52.40%, core 305.21 x 203.58 um (1.5:1); 57.39% final | r31, `make check-utilization` |
-| SLVT share | 25% of cells | 1.75% of cells | r31, `make check-vt` |
-| Keep-out 1/5 x 1/3, south-east, no rows and no M1-M7 | | no rows, instances or M1-M7 shapes | `make check-floorplan` in CI; r31 `check-lef` |
-| Scan chains, one domain each, at most 600 flops | | 16,467 flops in 30 chains, longest 582; all 30 shifted in the routed netlist (646 shift clocks) | r31 |
-| Hold delay cells in front of the macros (DR-8) | counted per group | 910, 589 of them at the accumulator memories | r31 |
-| Requirement 5: per-layer capacitance within 5%, slack of 1,000 worst endpoints within 15 ps | | with the flow's fit from layer totals of r15: capacitance within 4.7%, **608 endpoints off by more than 15 ps**, at most 72.0 ps. Best attempt, a fit over the worst paths of r21 judged on r22b: within 2.4%, **288 off**, at most 64.7 ps, not used by the flow (FP-18) | r31 `make check-rc`; records r23 to r26 |
-| Requirement 6: stage margins cover the 95th-percentile loss | | placement 140 ps against 93.8, clock tree 70 against 53.9, global route 75 against 39.2 | r30 stages (r31's), `make check-margins` |
-| Own checks on the final layout: utilization, SLVT, clock slew, reset and scan simulation | pass | pass | r31 |
+| Capture pair, transformed and accumulated | 10,000 cycles | 8,928 cycles | r34 sign-off bench, 25f805f RTL |
+| Solve and refit of 64 bins | 20,000 cycles | 17,992 cycles (includes the wait for the block boundary) | r34 sign-off bench |
+| Transmit-to-DAC latency, fixed | 8 cycles | 7 at every word | r34 sign-off bench |
+| Bench runs, coverage, mutants | all pass; 90%; 26 of 30 and 14 of 20 | pass; 99.7% lines, 98.7% branches; 27 of 30 and 16 of 20 | r34 sign-off |
+| Gate-level bench on the synthesized and final netlists, equivalence, LVS | pass | pass (LVS traces the GDS metal to the cells' pins, since the kit has no LVS deck; antenna is not judged, since the kit has no antenna rules) | r34 sign-off |
+| Setup at 1.0 GHz, SS, extracted | >= 0 | +11.8 ps in `func` (`shift` at 100 MHz: +5.36 ns) | r34 sign-off, 4ad0cd6 |
+| Hold, FF, extracted | >= 0 | +6.2 ps in both modes (+11.2 at TT and SS), SRAM inputs held to 55 ps | r34 sign-off |
+| Slew, 320 ps; capacitance | none over | none over, worst 271.5 ps at SS; capacitance at most 15.43 fF against 23.04 | r34 sign-off |
+| Clock slew at TT, 60 ps, register clock pins | none over | 53.5 ps, on a leaf shared with an SRAM clock pin (CK-3) | r34 sign-off, own clock report |
+| Port skew at port registers, 50 ps for `clk` and `obs_clk` | none over | `clk` 21.9 ps at SS, 21.6 at TT, 21.8 at FF; `obs_clk` at most 12.1 ps | r34 sign-off |
+| Static IR drop per rail | 2.5% | VDD 2.44%, VSS 2.33% (DR-9, FP-9, FP-13) | r34 sign-off |
+| DRC (kit deck) and routing rules | none | none | r34 sign-off |
+| Power on the bench's workload | | 159.9 mW, 19.1 mW of it in the clock network | r34 sign-off |
+| Instances | about 50,000 | 110,868 cells synthesized (14,236 um2), 129,671 after the timing ECO | r34 |
+| Die area (locked goal since the RTL freeze) | 63,700 to 65,000 um2 | 64,350.9 um2 | r34 sign-off |
+| Starting utilization, cells and macros over the core less the keep-out | 52% | 52.40%, core 305.21 x 203.58 um (1.5:1); 57.39% final | r34, `make check-utilization` |
+| SLVT share | 25% of cells | 1.75% of cells | r34, `make check-vt` |
+| Keep-out 1/5 x 1/3, south-east, no rows and no M1-M7 | | no rows, instances or M1-M7 shapes | `make check-floorplan` in CI; r34 `check-lef` |
+| Scan chains, one domain each, at most 600 flops | | 16,467 flops in 30 chains, longest 582; all 30 shifted in the routed netlist (646 shift clocks) | r34 |
+| Requirement 5: per-layer capacitance within 5%, slack of 1,000 worst endpoints within 15 ps | | with the flow's fit from layer totals of r15: capacitance within 4.5%, **605 endpoints off by more than 15 ps**, at most 100.4 ps. Best attempt, a fit over the worst paths of r21 judged on r22b: within 2.4%, **288 off**, at most 64.7 ps, not used by the flow (FP-18) | r34 `make check-rc`; records r23 to r26 |
+| Requirement 6: stage margins cover the 95th-percentile loss | | placement 140 ps against 93.8, clock tree 70 against 53.9, global route 75 against 41.1 | r34, `make check-margins` |
+| Own checks on the final layout: utilization, SLVT, clock slew, reset and scan simulation | pass | pass | r34 |
 
-The bench, coverage and mutant figures are from the whole sign-off run of r31 on the frozen RTL
-(25f805f); the flow figures from the runs named, recorded in `runs/` (`runs/r31_eco_margins.rst`,
-`runs/r30_clean_checkout.rst`). Run r22 (`runs/r22_sram_leaves.rst`) was the last signed-off run
-before r31, in build folders copied from r19 and r21; its figures differ from r31's by a few
-picoseconds and are kept in its record.
+The bench, coverage and mutant figures are from the whole sign-off run of r34 on the frozen RTL
+(25f805f); the flow figures from the runs named, recorded in `runs/` (`runs/r34_clean_checkout.rst`).
+Run r31 (`runs/r31_eco_margins.rst`) was the last signed-off run before r34, in the build folder of
+run r30; its figures are kept in its record.
+
+## Release 1.0
+
+Release 1.0 is commit 4ad0cd6. It holds the frozen RTL (25f805f), the testbench and models, the
+constraints of both modes, the flow library and this block's flow files, the sign-off
+configuration, the view targets and the documents. `make signoff` from a clean checkout of it
+gives the figures above (run r34). The commits after it add only run records and documents: the
+run record, `runs/runs.csv`, `runs/signoff.csv`, the layout picture, the generated port-timing and
+scan-chain tables of the integration notes, the design review and this README.
+
+`signoff run signoff/precorrector.toml --release` on run r34's build, in a checkout of 4ad0cd6:
+**SIGNOFF PASS**, 29 checks passing (the lock and the record check against `runs/signoff.csv` of
+run r31, within its tolerance, included), not applicable: frozen, antenna, rebuilt, levels,
+faults. It ran beside r34's own sign-off run, with `-j 6`, in 77 minutes. Requirement 5
+(`check-rc`) is the project's own check, which the sign-off command does not judge; it stays unmet
+(605 of the 1,000 worst endpoints off by more than 15 ps), so release 1.0 is not signed off for
+requirement 5, and `make signoff` exits with an error for it alone.
 
 ## What is closed and what is open
 
@@ -107,10 +117,11 @@ Closed:
   read again after the tree, global and detailed routing, a timing ECO on the routed database, a
   final hold and slew repair by threshold-voltage swaps, fill, GDS, views. Macros stand on their
   pins' tracks (FP-6) and the floorplan check fails on a macro pin off its tracks.
-- Sign-off: run r31 ends in SIGNOFF PASS in both modes at every corner, with no sign-off row
-  pending, as r22 and r21 did before it. `make signoff` runs the sign-off command whole with the
-  project's own checks, and passes only on SIGNOFF PASS; its whole runs are r15, r17e, r18, r19,
-  r21, r22, r30 and r31.
+- Sign-off from a clean checkout: run r34 (`make signoff` in a fresh clone with an empty build
+  folder, every stage) ends in SIGNOFF PASS in both modes at every corner, with no sign-off row
+  pending, as r31, r22 and r21 did before it in copied build folders. `make signoff` runs the
+  sign-off command whole with the project's own checks, and passes only on SIGNOFF PASS; its whole runs are r15, r17e, r18, r19,
+  r21, r22, r30, r31 and r34.
 - Hand-off views (`make views`): Liberty models of `func` and `shift` at SS, TT and FF, each
   written with one corner and one mode loaded and without the input drivers (CL-5), SPEF per
   corner, netlist, GDS, SDC per mode, and a LEF that leaves the PLL keep-out open on M1 to M7,
@@ -138,17 +149,21 @@ Closed:
   the stacked memories (FP-8); the block-wide tie nets are gone (FP-12); clock slew at register
   clock pins at TT passes (30.4 ps in r21, 53.4 ps in r22 with the SRAM joins) since the tree is
   built without obstruction handling.
-- Timing and IR drop pass at sign-off: setup +17.0 ps at SS in `func` and hold +1.8 ps at FF in
-  both modes in r31, after the timing ECO and the final stage's hold repair (FP-11, FP-15, FP-23, CL-10); VDD 2.44%
+- Timing and IR drop pass at sign-off, with the closure aims met: setup +11.8 ps at SS in `func`
+  and hold +6.2 ps at FF in both modes in run r34, after the timing ECO and the final stage's
+  setup and hold repair by threshold-voltage swaps (FP-11, FP-15, FP-23, CL-10, CL-11); VDD 2.44%
   and VSS 2.33% since the core's M5 straps stand every 5 um per rail and cross the first
   row's rail over each macro (FP-9, FP-13, DR-9).
+- Hold that survives the ECO's route: the ECO puts a delay cell of its own in front of each scan
+  input that its hold repair leaves under the margin (CL-11; 12 in run r34), and the final stage
+  repairs what the route takes back without moving a wire, setup first (CL-10).
 - Slew passes at every corner since the ECO repairs slew on the estimates of its own global routes
   before the extraction's repair (run r22: worst 309.3 ps at SS, where r19 had 12 pins over 320 ps;
   FP-21), and repairs the extraction to 240 ps, since its route made one net 32% slower in run r30
-  (CL-9; run r31: worst 296.7 ps at SS). The final stage swaps the driver of any pin still over
+  (CL-9; run r34: worst 271.5 ps at SS). The final stage swaps the driver of any pin still over
   310 ps from LVT to SLVT.
 - Port skew passes at every corner since the ECO delays the clock of each port register clocked
-  more than 30 ps before its clock's mean (run r31: `clk` 22.6 ps at SS; FP-16). The ECO starts the
+  more than 30 ps before its clock's mean (run r34: `clk` 21.9 ps at SS; FP-16). The ECO starts the
   global router only after those buffers, and clears every net's wires before its global route,
   since a routed net with broken guides stopped repair (FP-20).
 - Requirement 5's fit: `flow/precorrector/rc_fit.tcl`, written from r15's extraction by layer
@@ -159,34 +174,23 @@ Closed:
 
 Open:
 
-- The clean-checkout run at the signed-off settings: run r30 (clean checkout, 4f21e84) ended in
-  SIGNOFF FAIL on `electrical` (CL-9); run r31, which continues r30's clone from its routed
-  database with the ECO's new margins (c96e18e), ends in SIGNOFF PASS. `make signoff` in a fresh
-  clone at c96e18e or later with an empty build folder has not been run, so release 1.0 is not
-  named. Such a run took about 6 hours on 8 threads (r30 and r31: 4 h 50 min to the views, with
-  118 minutes of ECO, then an hour of sign-off and 16 minutes of own checks). Since r31 the
-  detailed-route stage stops after the router's second pass and the own checks run beside the
-  sign-off run, which should bring it to about 5 h 30 min; that has not been run through yet.
-- Hold: the ECO repairs hold on the first routes and then routes every net again, which took back
-  8 ps in run r22, 7 ps in run r30 and 8 ps in run r31. This OpenROAD has no incremental detailed
-  route: routing again only the nets of a second hold repair worked through every region and needed
-  more memory than a route from scratch (CL-2). So the final stage repairs the shortfall to 5 ps
-  without moving a wire (CL-3). In run r31 it brought hold from -3.9 to +1.8 ps at FF, with setup
-  at +17.0 ps; the last endpoint's launching flop could not take a slower cell without lowering the
-  design's worst hold, so the +5 ps aim is not reached (CL-10).
+- The ECO routes every net again, which takes back setup and hold (run r34: 53.8 ps and about
+  7 ps). This OpenROAD has no incremental detailed route: routing again only the nets of a second
+  repair worked through every region and needed more memory than a route from scratch (CL-2). The
+  final stage's swaps make it up (run r34), but a run whose route takes back more than the swaps
+  can reach would miss; the margin at the ECO stays the first defence.
 - Detailed routing and the ECO peak at 42 to 49 GB on a 48 GB machine with 16 GB of swap,
-  whatever the thread count or allocator (CL-1); in run r30 46.0 and 48.9 GB, in run r31's ECO
-  48.8 GB. The aim of about
+  whatever the thread count or allocator (CL-1); in run r34 45.7 and 48.8 GB. The aim of about
   40 GB is not reached. Nothing large may run beside them.
 - Of the nearest-leaf review's findings, CK-1, CK-8, CK-9 and CK-11 are fixed at the clock tree
-  (commit 93c280a, not yet routed). CK-2 (the distance threshold as a step) stays open, and CK-3's
-  rule changes no leaf on r22's placement, so the join that gives 53.4 ps of register clock slew at
-  TT against 60 ps stays.
+  (commit 93c280a, in every run since r30). CK-2 (the distance threshold as a step) stays open,
+  and CK-3's rule changes no leaf on r22's placement, so the join that gives 53.5 ps of register
+  clock slew at TT against 60 ps in run r34 stays.
 - Requirement 5 fails on slack after three attempts (FP-18, records r23 to r26). The estimate gives
   each pin its own M2 branch to its gcell, so many-load nets come out too fast in resistance, and
   the error is per net, which no per-layer figure reaches. The flow's fit from layer totals leaves
-  661 of run r22's 1,000 worst endpoints more than 15 ps off, 594 of run r30's and 608 of run
-  r31's (at most 72.0 ps). The best attempt, a fit over the worst
+  661 of run r22's 1,000 worst endpoints more than 15 ps off, 608 of run r31's and 605 of run
+  r34's (at most 100.4 ps). The best attempt, a fit over the worst
   paths of run r21, leaves 288 on run r22b (at most 64.7 ps, every layer within 2.4%), but it
   compensates with resistances at a quarter or four times their totals figures and distorted the
   clock tree's estimate (runs r28, r29), so the flow does not read it. A lower fanout limit and a
@@ -195,8 +199,13 @@ Open:
 - The timing ECO routes the whole design again (its route about 60 to 90 minutes, 48 GB): routing
   only the touched nets among the kept wires failed in this OpenROAD (2.7 million violations in the
   first pass). Its global routes may end congested; the detailed route after them ended with no
-  violations in runs r18, r19, r21, r22, r30 and r31. Placement repeats byte for byte between clean
-  clones on 8 threads (runs r27 and r30); the detailed route was not repeated on 8 threads.
+  violations in runs r18, r19, r21, r22, r30, r31 and r34.
+- Repeatability at 8 threads: synthesis, floorplan and placement came out byte for byte alike in
+  clean clones on different machines (runs r27, r30, r33, r34), once with one register mirrored
+  (r32). The clock-tree database differed in its bytes between r33 and r34 with equal figures, and
+  global route then differed (r33 +20.9 ps of setup, r34 +5.1 ps as r30); r34's detailed route
+  gave exactly the figures of the same two passes on r30's global routes. So the stages after the
+  clock tree can land a few picoseconds apart between runs (CL-12).
 - IR drop passes with little room: VDD 2.44% at a capture register file on the east edge, VSS 2.33%
   at the twiddle memory, against 2.5%.
 - Algorithm findings without a fix: narrowband traffic is corrected only partly (R4-2, R5-2), a
@@ -231,8 +240,9 @@ peak memory to `build/flow/logs/resources.txt`.
 
 `make test` from a clean clone with an empty HOME (`.ci/run`) passed at commit 5707095 in 28:38
 and at commit 358f5b2 in 32:54, with its parts side by side (`make test -j 9`, flow on 8 threads,
-sign-off bench on 4 jobs). The commits after 5707095 change the ECO's settings, the detailed-route
-stage, the sign-off recipe and documents, none of which `make test` runs. CI aims at 20 minutes;
+sign-off bench on 4 jobs). The commits after 5707095 change the ECO, the detailed-route and final
+stages, the sign-off recipe and documents, none of which `make test` runs; CI was not run again at
+release 1.0 (4ad0cd6). CI aims at 20 minutes;
 placement sets the time (parts measured at 358f5b2):
 
 | Part of `make test` | Alone, in a row (4b41506) | Side by side (358f5b2; benches, model tests and checks from the same set-up at 4b41506) |
