@@ -98,8 +98,8 @@ module apb_regs (
   wire       issue = access & ~local_access & ~bridge_busy & ~core_in_reset & (ack_seen == req_toggle);
 
   // EVENT CAPTURE
-  // A core reset clears the event toggles one clk cycle after core_rst rises, so the synchronized
-  // in-reset flag never arrives later than that change. Edges seen while it is high are dropped.
+  // Edges of the event toggles seen while the synchronized in-reset flag is high are dropped. A core
+  // reset clears the toggles RESET_HOLD clk cycles after core_rst rises (see EVENT TOGGLES).
   wire       done_event = (done_seen != done_last) & ~core_in_reset;
   wire       fail_event = (fail_seen != fail_last) & ~core_in_reset;
 
@@ -224,10 +224,28 @@ module apb_regs (
   end
 
   // EVENT TOGGLES
+  // The toggles are cleared only once core_rst has been high for RESET_HOLD clk cycles in a row, so
+  // that the in-reset flag is high on the APB side before any cleared toggle can arrive there: 16 ns
+  // is four pclk periods at 4 ns, against at most one pclk period of wire on each of the two
+  // crossings. The minimum core reset of 64 clk cycles leaves 48 cycles for the cleared toggles to
+  // settle before the flag falls. A shorter reset leaves the toggles as they are, which raises no
+  // event either. The age line has no reset of its own: it fills with ones during the reset.
+  localparam RESET_HOLD = 16;
+
+  reg  [RESET_HOLD-1:0] reset_age;   // clk domain
+  wire                  clear_events = core_rst & (&reset_age);
+
   always @(posedge clk) begin
-    if (core_rst) begin
+    reset_age <= {reset_age[RESET_HOLD-2:0], core_rst};
+  end
+
+  always @(posedge clk) begin
+    if (clear_events) begin
       done_toggle <= 1'b0;
       fail_toggle <= 1'b0;
+    end else if (core_rst) begin
+      done_toggle <= done_toggle;
+      fail_toggle <= fail_toggle;
     end else begin
       done_toggle <= done_toggle ^ evt_done;
       fail_toggle <= fail_toggle ^ evt_fail;

@@ -67,8 +67,13 @@ module tap_refit #(
   endfunction
 
   // SEQUENCE
+  // A transform's two taps are converted while the next transform loads and runs: its inverse points
+  // arrive at least 500 cycles after the launch, and the conversion takes 24. Only the last
+  // transform's conversion is waited for, in CONVERT.
   reg [2:0]            state;
   reg [2:0]            transform;
+  reg [2:0]            convert_transform;
+  reg                  converting;
   reg [1:0]            first_phase;
   reg [1:0]            first_index;
   reg [1:0]            second_phase;
@@ -78,6 +83,7 @@ module tap_refit #(
   reg                  loaded;
 
   wire       last_transform = (transform == 2 * TAPS - 1);
+  wire       transformed    = (state == WAIT) & fft_done;
   wire       tap_ready;
   wire       tap_clamped;
   wire       convert_done;
@@ -111,15 +117,12 @@ module tap_refit #(
         end
         WAIT: begin
           if (fft_done) begin
-            state <= CONVERT;
+            state <= last_transform ? CONVERT : LAUNCH;
           end
         end
         CONVERT: begin
           if (convert_done) begin
-            state <= last_transform ? WRITE : LAUNCH;
-          end
-          if (tap_ready) begin
-            saturated <= saturated | tap_clamped;
+            state <= WRITE;
           end
         end
         default: begin
@@ -130,6 +133,23 @@ module tap_refit #(
           end
         end
       endcase
+      if (tap_ready) begin
+        saturated <= saturated | tap_clamped;
+      end
+    end
+  end
+
+  // CONVERSION
+  always @(posedge clk) begin
+    if (rst) begin
+      converting <= 1'b0;
+    end else if (transformed) begin
+      converting <= 1'b1;
+    end else if (convert_done) begin
+      converting <= 1'b0;
+    end
+    if (transformed) begin
+      convert_transform <= transform;
     end
   end
 
@@ -146,7 +166,7 @@ module tap_refit #(
       first_index  <= 2'd0;
       second_phase <= (TAPS == 1) ? 2'd1 : 2'd0;
       second_index <= (TAPS == 1) ? 2'd0 : 2'd1;
-    end else if (convert_done) begin
+    end else if (transformed) begin
       transform    <= transform + 3'd1;
       first_phase  <= first_next_phase;
       first_index  <= first_next_index;
@@ -331,12 +351,12 @@ module tap_refit #(
   wire               last_step = (convert_step == 4'd11);
 
   always @(posedge clk) begin
-    if ((state != CONVERT) | last_step) begin
+    if (~converting | last_step) begin
       convert_step <= 4'd0;
     end else begin
       convert_step <= convert_step + 4'd1;
     end
-    if (state != CONVERT) begin
+    if (~converting) begin
       convert_part <= 1'b0;
     end else if (last_step) begin
       convert_part <= ~convert_part;
@@ -371,7 +391,7 @@ module tap_refit #(
   wire [7:0] tap_result   = zero_tap ? 8'd0 : too_large ? (tap_negative ? 8'h80 : 8'h7f) :
                             negative ? -quotient : quotient;
 
-  assign tap_ready    = (state == CONVERT) & last_step;
+  assign tap_ready    = converting & last_step;
   assign tap_clamped  = ~zero_tap & too_large;
   assign convert_done = tap_ready & convert_part;
 
@@ -380,7 +400,7 @@ module tap_refit #(
 
   always @(posedge clk) begin
     if (tap_ready) begin
-      taps[{transform, convert_part}] <= tap_result;
+      taps[{convert_transform, convert_part}] <= tap_result;
     end
   end
 
