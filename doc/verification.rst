@@ -145,6 +145,55 @@ The workload run measures the figures from the ports and registers alone.
      - from the first valid transmit word after reset to the first ``dac_valid``
      - 8
 
+Solve and refit at each tap count
+---------------------------------
+
+The sign-off bench builds the block at ``TAPS = 3`` only, so ``make taps-throughput``
+(``tests/taps/``) builds the RTL under Verilator at ``TAPS = 2``, 3 and 4 and runs one adaptation
+on each.
+After the three resets and the twiddle table it sends random traffic in every cycle, loops it back
+at a delay of 733 samples with a gain of 1.02 on sub-DAC 1, and starts eight capture pairs.
+The solve and refit are counted from ``sv_start`` to the refit's ``rf_done``, probed inside the
+block, so the wait for the block boundary is left out.
+The time between the first ``STATUS`` read in state 4 and the first read past state 5 must agree
+with that count within the polling interval of 28 cycles.
+The run fails on a count above 20,000, on a missing probe or ``STATUS`` state, and on a time-out.
+It takes about 40 seconds on three cores.
+``make taps-throughput-fault`` builds ``TAPS = 4`` with the refit of the commit before a69a57c
+and passes only if that build fails the limit.
+The figures below were measured at commit a69a57c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Solver
+     - Refit
+     - Solve and refit
+     - Limit
+   * - ``TAPS = 2``
+     - 12,652
+     - 2,606
+     - 15,258
+     - 20,000
+   * - ``TAPS = 3``
+     - 13,660
+     - 4,152
+     - 17,812
+     - 20,000
+   * - ``TAPS = 4``
+     - 14,668
+     - 5,186
+     - 19,854
+     - 20,000
+   * - ``TAPS = 4``, refit before a69a57c
+     - 14,668
+     - 5,354
+     - 20,022 (fails)
+     - 20,000
+
+At ``TAPS = 4`` the margin is 146 cycles.
+
 Coverage and mutants
 --------------------
 
