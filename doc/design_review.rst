@@ -1195,3 +1195,144 @@ with the flow's own scripts (record r22c) and by the views and RC work of the sa
      - ``place.odb`` of runs r30 and r32, compared instance by instance and net by net; stage
        checksums and summaries of runs r33 and r34
      - open
+
+Review of the overlapped refit and the event-toggle clear
+---------------------------------------------------------
+
+Commit a69a57c converts each transform's taps while the next transform runs, so that the solve and
+refit meet 20,000 cycles at ``TAPS = 4`` too, and clears the event toggles only after 16 cycles of
+core reset, so that the APB side no longer depends on which of two synchronized signals arrives
+first.
+The changed plan was reviewed as before, with only the requirements, the interface document and
+the changed plan, working concrete cases on paper.
+The cases that held are listed with the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 18 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - RT-1
+     - An adaptation ends and the core reset follows within a few cycles. With the toggle's wire
+       at 3.9 ns and the reset's at 0.1 ns, the in-reset flag reaches the APB side first and the
+       toggle edge is dropped, so ``IRQ_STATUS.done`` is not set; with the delays the other way
+       round it is set.
+     - minor
+     - None in the design, since the event and the reset race by nature. The interface
+       document's Collisions table and the plan now say that an adaptation whose event comes
+       within about 8 ``clk`` cycles before the core domain enters reset may or may not set its
+       bit.
+     - none
+     - documented
+   * - RT-2
+     - The flag's rising path might not be bounded, because ``core_rst`` asserts asynchronously.
+     - holds
+     - ``core_rst`` is the second flop of the reset pipeline, launched by ``clk``, so the
+       ``clk`` to ``pclk`` bound of 4 ns covers its branch into the in-reset synchronizer.
+     - sign-off timing of run r35
+     - holds
+   * - RT-3
+     - The cleared toggle against the flag at the minimum reset, with any wire delays within the
+       bounds and a metastable first age flop.
+     - holds
+     - The flag is high within 12 ns, the cleared toggle leaves 16 ns after ``core_rst`` rises,
+       and a late age flop only delays the clear.
+     - ``apb_reset_order`` unit bench (1,536 cases)
+     - holds
+   * - RT-4
+     - An event at the 16th reset cycle, back-to-back resets with a one-cycle gap, a reset in the
+       last cycles before ``evt_done``, and ``IRQ_STATUS`` across a core reset.
+     - holds
+     - ``adapt_control`` is in reset, the toggles stay at 0, the adaptation stops without an
+       event, and ``IRQ_STATUS`` keeps its value.
+     - by reasoning; ``IRQ_STATUS`` across the core reset in the ``apb_reset_order`` unit bench
+     - holds
+   * - RT-5
+     - A reset of 16 to about 28 cycles, below the minimum, clears the toggles and can release the
+       flag before the cleared toggle arrives, so a false event can be raised.
+     - minor
+     - None, since the minimum is 64 cycles. The plan said that any reset shorter than 16 cycles
+       raises no event and now says that one of 16 to 28 cycles can.
+     - none
+     - documented
+   * - RT-6
+     - The plan did not say how the APB side's synchronizers are reset. If the APB reset cleared
+       the last-seen copy of a toggle at 1, it would raise an event with no adaptation.
+     - minor
+     - The design resets none of them, and the copies follow the synchronized toggles in every
+       cycle, APB reset included. The plan now says so.
+     - none for an APB reset with a toggle at 1
+     - documented
+   * - RT-7
+     - In a four-state simulation with ``clk`` stopped during the reset, the age line never fills
+       and the toggles stay unknown.
+     - holds
+     - The integration notes require each domain's clock to run while its reset is asserted.
+     - four-state reset simulation of run r35's netlists
+     - holds
+   * - RT-8
+     - The reset budget table had no row for the toggle clear.
+     - minor
+     - Row added: 16 ``clk`` + 4 ``pclk`` (32 ns), half the 64-cycle minimum.
+     - none
+     - fixed
+   * - RT-9
+     - RTL simulation has no wire delay, so no bench could show the race.
+     - major
+     - The ``apb_reset_order`` unit bench delays either branch by up to 3.5 ns at 32 ``pclk``
+       phases. It fails 152 of 1,536 cases on the toggle clear before a69a57c and passes after.
+     - ``make unit-apb_reset_order`` and ``make unit-apb_reset_order-fault``
+     - fixed
+   * - RT-10
+     - The overlapped conversion against the next transform's points, the divider's use, the tap
+       order, ``saturated`` and a core reset in the middle of the refit.
+     - holds
+     - The next transform loads 64 words before the engine can give a point, so the 24-cycle
+       conversion ends first. ``saturated`` collects every conversion, and the core reset clears
+       the engine, the refit and the shadow bank together.
+     - sign-off bench (expected taps of ten runs) and the throughput test
+     - holds
+   * - RT-11
+     - If the exponent were not latched, the overlapped conversion would use the next transform's
+       exponent.
+     - holds
+     - ``tap_refit`` registers ``inv_exp`` with the points in its own flops, and the engine is idle
+       when ``fft_done`` is seen, so it takes the next start at once.
+     - sign-off bench and the throughput test
+     - holds
+   * - RT-12
+     - The plan showed the 20,000-cycle limit at ``TAPS = 3`` only, from the unit bench's stand-in
+       engine.
+     - major
+     - Measured in the block with its FFT engine: 15,258, 17,812 and 19,854 cycles at ``TAPS`` =
+       2, 3 and 4, against 20,022 at ``TAPS = 4`` before a69a57c. At ``TAPS = 4`` the margin is
+       146 cycles, so a later change of the solver period or the engine time can break it.
+     - ``make taps-throughput`` and ``make taps-throughput-fault``
+     - fixed, thin margin
+   * - RT-13
+     - At ``TAPS = 2`` the point scaling's rounding was not stated. At ``TAPS = 4`` a solution
+       word's step of 2^-9 is twice the tap step, so taps are coarser than at ``TAPS = 3``.
+     - minor
+     - The plan now gives the scaling for each ``TAPS``. The accuracy figures cover ``TAPS = 3``
+       only, and no accuracy is stated for 2 and 4.
+     - none
+     - open
+   * - RT-14
+     - Transform and tap counts, index widths and word bits at ``TAPS`` = 2, 3 and 4.
+     - holds
+     - ``2 * TAPS`` transforms give ``4 * TAPS`` taps, the index takes 3, 4 and 4 bits, and the
+       words use 64, 60 and 64 bits.
+     - throughput test (adaptation with a swap at each ``TAPS``)
+     - holds
+   * - RT-15
+     - No document said where the solve and refit are counted from and to.
+     - minor
+     - The Precorrector specification (section Sequencing) now defines both limits' events, and
+       the throughput test measures them.
+     - throughput test
+     - fixed

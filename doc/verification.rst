@@ -126,7 +126,9 @@ that lag is at most 1519 and the agreement reaches 256 plus ``CORR_THRESHOLD``.
 Figures
 -------
 
-The workload run measures the figures from the ports and registers alone.
+The workload run measures the figures from the ports and registers alone, so each is an upper
+bound of the measure that the Precorrector specification (section Sequencing) defines.
+The defined measures come from the throughput test in the next section.
 
 .. list-table::
    :header-rows: 1
@@ -158,6 +160,10 @@ block, so the wait for the block boundary is left out.
 The time between the first ``STATUS`` read in state 4 and the first read past state 5 must agree
 with that count within the polling interval of 28 cycles.
 The run fails on a count above 20,000, on a missing probe or ``STATUS`` state, and on a time-out.
+It also times each capture pair from ``cap_start`` to ``acc_done``, leaving out pairs whose capture
+was retaken or discarded, and fails on a pair above 10,000 cycles or when no pair was timed.
+The worst pair took 8,898 cycles at each tap count, and the pair check failed as it should with
+its limit set to 8,000 in a scratch copy.
 It takes about 40 seconds on three cores.
 ``make taps-throughput-fault`` builds ``TAPS = 4`` with the refit of the commit before a69a57c
 and passes only if that build fails the limit.
@@ -194,18 +200,40 @@ The figures below were measured at commit a69a57c.
 
 At ``TAPS = 4`` the margin is 146 cycles.
 
+Event toggles across a core reset
+---------------------------------
+
+RTL simulation has no wire delay, so the order in which the core reset and a cleared event toggle
+reach the APB side is tested in a unit bench of ``apb_regs`` alone (``tests/unit/apb_reset_order/``,
+Icarus, four-state, run by ``make test``).
+An event toggle is at 1 from an earlier adaptation, ``IRQ_STATUS`` has been cleared and
+``IRQ_ENABLE`` is 3 when ``rst_n`` falls alone.
+The bench delays either the ``core_rst`` branch into the in-reset synchronizer or the toggles' branch
+into theirs by 0, 0.9, 1.2, 1.5, 2.5 or 3.5 ns, within the crossing bound of one ``pclk`` period.
+It does so for the done and the fail toggle, at 32 ``pclk`` phases against ``clk`` and with resets
+of 64 and 203 ``clk`` cycles.
+Each case polls ``IRQ_STATUS`` through the reset, watches ``irq``, reads both registers after it,
+and then raises a fresh event that must set its bit, so a bench that lost every event would fail.
+All 1,536 cases pass at a69a57c.
+``make unit-apb_reset_order-fault`` runs the bench on ``apb_regs`` of the commit before a69a57c,
+which cleared the toggles one ``clk`` cycle after ``core_rst`` rose, and passes only if that fails
+with ``irq`` raised at 1.5 ns for both events.
+It fails 152 of the 1,536 cases, each with the ``core_rst`` branch delayed by 1.2 ns or more (2
+of 32 phases at 1.2 ns, 4 at 1.5 ns and 20 at 3.5 ns).
+
 Coverage and mutants
 --------------------
 
-The sign-off command measures both from the ten runs together, here at the RTL freeze (commit
-25f805f, ``signoff run signoff/precorrector.toml --only lock,design,bench,coverage,mutants``).
-Coverage reached 99.7% of lines and 98.7% of branches, against 90% for each, with no exclusion.
+The sign-off command measures both from the ten runs together, here at commit a69a57c
+(``make bench-signoff``, which runs ``signoff run signoff/precorrector.toml --only
+lock,design,bench,coverage,mutants``).
+Coverage reached 99.6% of lines and 98.7% of branches, against 90% for each, with no exclusion.
 What is left is listed in its report: the accumulator's saturation and out-of-range arms and the
 FFT butterfly's 16-bit saturation, which the specified twiddle table cannot reach, the FFT's shift
 by two, and a few clamps of the solver's multiply-accumulate.
 
-The mutant check caught 27 of 30 drawn mutants and 16 of 20 in control logic (bars 26 and 14).
-Each of the seven survivors changes nothing at the ports, and each proof or set-aside analysis ran
+The mutant check caught 27 of 30 drawn mutants and 17 of 20 in control logic (bars 26 and 14).
+Each of the six survivors changes nothing at the ports, and each proof or set-aside analysis ran
 out of time on this design:
 
 .. list-table::
@@ -225,8 +253,6 @@ out of time on this design:
      - those counts fall in search cycles and are discarded
    * - ``capture_correlate``, correlator clock gate held open
      - power only, since the search cycles clear the totals
-   * - ``tap_refit``, ``huge_tap`` loaded at every step but the first
-     - the exponent only changes outside the conversion, so the last value is the same
 
 Three earlier survivors got tests of their own: an agreement exactly at the acceptance limit at lag
 62 of a correlator pass, a peak at lag 42, and a swap after a saturated refit.

@@ -2,7 +2,8 @@
 # make test runs every check that CI runs: the sign-off bench with coverage and mutants, the model's
 # closed-loop tests, the unit benches, the solve and refit time at each tap count, and the flow
 # through placement with its checks.
-UNIT_BENCHES := correction_filter capture_align fft_engine spectral_accumulator bin_solver apb_control
+UNIT_BENCHES := correction_filter capture_align fft_engine spectral_accumulator bin_solver apb_control \
+    apb_reset_order
 
 .PHONY: test bench-signoff model-tests unit-tests $(addprefix unit-,$(UNIT_BENCHES)) taps-throughput \
     taps-throughput-fault
@@ -25,6 +26,18 @@ $(addprefix unit-,$(UNIT_BENCHES)): unit-%:
 	@mkdir -p build
 	sh tests/unit/$*/run.sh > build/unit_$*.log 2>&1 || { tail -20 build/unit_$*.log; exit 1; }
 	@tail -1 build/unit_$*.log
+
+# Before a69a57c the core reset cleared the event toggles one clk cycle after core_rst rose, so a
+# core_rst branch into the APB side 1.5 ns later than the toggle's could raise an event.
+.PHONY: unit-apb_reset_order-fault
+unit-apb_reset_order-fault:
+	@mkdir -p build/apb_reset_order/fault
+	git show a69a57c~1:rtl/apb_regs.v > build/apb_reset_order/fault/old_apb_regs.v
+	! sh tests/unit/apb_reset_order/run.sh build/apb_reset_order/fault/old_apb_regs.v fault/old > build/apb_reset_order/fault/run.log 2>&1
+	grep "^FAIL [0-9]* of [0-9]* combinations" build/apb_reset_order/fault/old.log
+	grep "^FAIL done event, core_rst branch 1.5 ns later.*irq rose" build/apb_reset_order/fault/old.log > /dev/null
+	grep "^FAIL fail event, core_rst branch 1.5 ns later.*irq rose" build/apb_reset_order/fault/old.log > /dev/null
+	@echo "unit-apb_reset_order-fault: the bench failed on apb_regs before a69a57c as expected"
 
 # SOLVE AND REFIT TIME AT EACH TAP COUNT
 TAPS_DIR = build/taps

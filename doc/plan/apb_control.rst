@@ -66,9 +66,23 @@ We keep that with the following rules:
   An answer that ``adapt_control`` gave in the cycle before the reset is still passed on.
 - The APB side sees ``core_rst`` through ``sync_bit`` and answers a core-domain access with
   ``pslverr`` at once while that flag is high.
-- The core reset clears the event toggles one ``clk`` cycle after ``core_rst`` rises, so the
-  synchronized in-reset flag arrives no later than the cleared toggle.
-  The APB side ignores toggle edges while the flag is high, so the reset raises no event.
+- The core reset clears the event toggles only once ``core_rst`` has been high for 16 ``clk``
+  cycles in a row, counted by an age line of 16 flops without reset that fills during the reset.
+  The APB side ignores toggle edges while its synchronized in-reset flag is high.
+  The flag is set within one ``pclk`` period of wire and two ``pclk`` edges, and the cleared
+  toggle leaves 16 ns after ``core_rst`` rises, four ``pclk`` periods, so no pair of wire delays
+  within the crossing bounds (one ``pclk`` period each) lets the APB side take the cleared toggle
+  as an event.
+  The cleared toggle then has 48 ``clk`` cycles of the minimum reset to settle before the flag
+  falls.
+  A reset shorter than 16 cycles leaves the toggles as they were and raises no event, but one of
+  16 to about 28 cycles, below the minimum, can.
+- The toggle synchronizers, the in-reset flag's synchronizer and the last-seen copies of the
+  toggles have no reset, and the copies follow the synchronized toggles in every ``pclk`` cycle,
+  APB reset included, so an APB reset alone raises no event.
+- An adaptation whose event comes within about 8 ``clk`` cycles before the core domain enters
+  reset may or may not set its bit, because its toggle edge and the in-reset flag can reach the
+  APB side in either order.
 
 The handshakes that the minimum reset lengths must cover take at most the following times, with a
 synchronizer counted as three cycles of its destination clock.
@@ -88,9 +102,12 @@ synchronizer counted as three cycles of its destination clock.
      - 3 ``pclk`` (12 ns)
    * - Adaptation event to ``IRQ_STATUS``
      - 1 ``clk`` + 4 ``pclk`` (17 ns)
+   * - Event toggles cleared by the core reset and settled on the APB side
+     - 16 ``clk`` + 4 ``pclk`` (32 ns)
 
 The core reset must clear a bridged access and be seen by the APB side, 34 ns together, and its
 minimum of 64 ``clk`` cycles is nearly twice that.
+The cleared event toggles settle within 32 ns of the reset's start, half the minimum.
 The APB reset must clear 17 ns of bridge activity, and its minimum of 16 ``pclk`` cycles is 64 ns.
 
 Sequencer

@@ -202,7 +202,8 @@ are
    F(128 - k) = conj(F1(k)) + i conj(F2(k))            k = 2 .. 63
    F(0) = F(1) = F(64) = F(127) = 0
 
-and each part is scaled from 2^-(W+1) to 2^-15 (a left shift by 4 for ``TAPS = 3``).
+and each part is scaled from 2^-(W+1) to 2^-15 (a left shift by 4 for ``TAPS = 3`` and by 6
+for ``TAPS = 4``, and for ``TAPS = 2`` a right shift by 2, rounded half up).
 The engine's value at time ``t`` is ``mantissa * 2^inv_exp`` in units of 2^-15, without the 1/128.
 The tap takes the real part for the first frame and the imaginary part for the second, at time
 -1 when ``p + j(i) >= 4``, +1 when ``p + j(i) < 0`` and 0 otherwise, and with ``N = valid_count``
@@ -220,12 +221,16 @@ per cycle, and ``done`` pulses with the last write.
 ``ld_data``, ``tap_index`` and ``tap_wdata`` are zero whenever their strobe is low.
 The refit takes the three points whenever ``inv_valid`` is high after its last load word and
 converts on ``fft_done``, which must not come before the third point.
+The conversion of a transform's two taps (24 cycles) runs while the next transform loads and runs,
+since that transform's first point comes more than 500 cycles after its launch.
+Only the last transform's conversion is waited for before the writes.
 
 Performance and size
 ^^^^^^^^^^^^^^^^^^^^
 
-The cycle counts come from the unit testbench and the cell counts from a Yosys mapping to the LVT
-slow-corner libraries, with the memory macro as a black box.
+The cycle counts come from the unit testbench, with its stand-in engine, except where the block's
+throughput test is named, and the cell counts from a Yosys mapping to the LVT slow-corner
+libraries, with the memory macro as a black box.
 
 .. list-table::
    :header-rows: 1
@@ -237,12 +242,15 @@ slow-corner libraries, with the memory macro as a black box.
      - 13,654 to 13,664 cycles (accumulator latency 2 to 7)
      - about 12,000
    * - refit, ``TAPS = 3``
-     - 3,635 cycles with an engine that answers 400 cycles after the last load word,
+     - 3,515 cycles with an engine that answers 400 cycles after the last load word,
        plus 6 cycles for every further cycle of engine time
      -
-   * - solve and refit
-     - 17,299 cycles with that engine
-     - 20,000, met for an engine time up to about 850 cycles per transform
+   * - solve and refit, ``TAPS = 3``
+     - 17,179 cycles with that engine
+     - 20,000, met for an engine time up to about 870 cycles per transform
+   * - solve and refit in the block, from ``sv_start`` to ``rf_done``
+     - 15,258, 17,812 and 19,854 cycles at ``TAPS`` = 2, 3 and 4 (the throughput test at a69a57c)
+     - 20,000
    * - ``E`` error against the floating-point reference, well-conditioned bins
      - below 2^-13.3
      - about 2^-14

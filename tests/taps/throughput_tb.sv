@@ -12,6 +12,7 @@ module throughput_tb #(
   localparam integer STATE_SOLVE   = 4;
   localparam integer STATE_REFIT   = 5;
   localparam integer CYCLE_LIMIT   = 20000;
+  localparam integer PAIR_LIMIT    = 10000;
   localparam integer LOOP_DELAY    = 733;     // samples
   localparam integer GAIN_1_02     = 4178;    // 1.02 in units of 1/4096
   localparam real    WATCHDOG_NS   = 4.0e5;
@@ -141,6 +142,34 @@ module throughput_tb #(
   longint solve_done  = -1;
   longint refit_done  = -1;
   integer solve_starts = 0;
+
+  // A pair counts from cap_start to acc_done. Pairs whose capture was retaken or discarded are
+  // left out, since the limit does not count the retake.
+  longint pair_start    = -1;
+  longint pair_worst    = -1;
+  integer pair_captures = 0;
+  integer pairs_timed   = 0;
+  logic [15:0] pair_discards;
+
+  always @(posedge clk) begin
+    if (dut.cap_start === 1'b1) begin
+      if (pair_captures == 0) begin
+        pair_start    = cycle;
+        pair_discards = dut.discard_count;
+      end
+      pair_captures = pair_captures + 1;
+    end
+    if (dut.acc_done === 1'b1 && pair_start >= 0) begin
+      if (pair_captures == 1 && dut.discard_count == pair_discards) begin
+        pairs_timed = pairs_timed + 1;
+        if (cycle - pair_start > pair_worst) begin
+          pair_worst = cycle - pair_start;
+        end
+      end
+      pair_start    = -1;
+      pair_captures = 0;
+    end
+  end
 
   always @(posedge clk) begin
     cycle = cycle + 1;
@@ -290,6 +319,13 @@ module throughput_tb #(
       if (difference > widest_gap || difference < -widest_gap) begin
         fail($sformatf("STATUS gives %0d cycles, the probes %0d, more than a poll interval apart",
                        port_cycles, probe_cycles));
+      end
+      $display("taps %0d: worst capture pair %0d cycles over %0d pairs taken once", TAPS, pair_worst,
+               pairs_timed);
+      if (pairs_timed == 0) begin
+        fail("no capture pair was taken once, so none was timed");
+      end else if (pair_worst > PAIR_LIMIT) begin
+        fail($sformatf("a capture pair takes %0d cycles, over the limit of %0d", pair_worst, PAIR_LIMIT));
       end
       if (probe_cycles > CYCLE_LIMIT) begin
         fail($sformatf("solve and refit take %0d cycles, over the limit of %0d", probe_cycles,
