@@ -40,6 +40,10 @@ In ``shift`` all three clock ports are driven from the tester at 100 MHz, with `
 ``scan_en`` high.
 In ``func`` both test pins must be held low.
 
+The block supports a ``pclk`` period of 4 ns only.
+The bridge's wait states, the minimum reset lengths and the core reset's clear of the event
+toggles are derived for that period, and the crossings are constrained and signed off at it.
+
 ``obs_clk`` must be derived from the same reference as ``clk``.
 The adaptation aligns each capture pair to a whole sample only, so a frequency offset moves the
 residual fractional delay from pair to pair and the accumulated cross-spectra lose coherence.

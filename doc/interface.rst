@@ -184,6 +184,7 @@ At the APB port they show as follows:
   Its access to a core-domain register is carried out once or not at all.
 - The core reset clears every core-domain register to its reset value and stops an adaptation
   without an event.
+  The twiddle table is kept.
   ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep their values.
 - The APB side sees the core reset through a two-flop synchronizer.
   From at most three ``pclk`` cycles after the core domain enters reset until at most three
@@ -370,8 +371,8 @@ Register fields
    * - ``FLAG_LIMIT``
      - 6..0
      - ``limit``
-     - most flagged bins that still allow the swap; the reset value of 62 lets a single carrier
-       (one excited bin of 63) adapt
+     - most flagged bins that still allow the swap, 0 to 127; the reset value of 62 lets a single
+       carrier (one excited bin of 63) adapt, and any value from 62 up lets every flagged count pass
    * - ``EXCITE_THRESHOLD``
      - 31..0
      - ``threshold``
@@ -435,11 +436,11 @@ Register fields
    * - ``TWIDDLE[k]``
      - 13..0
      - ``cos``
-     - cosine of ``2*pi*k/128``
+     - ``round(8192 cos(2*pi*k/128))``, at most 8,191
    * -
      - 27..14
      - ``sin``
-     - sine of ``2*pi*k/128``
+     - ``round(8192 sin(2*pi*k/128))``, at most 8,191
 
 The pair record fields and the loop delay are defined in the Precorrector specification, section
 Capture and alignment.
@@ -520,6 +521,10 @@ Collisions
      - the order is free
    * - Adaptation event in the ``pclk`` cycle of a write of 1 to its ``IRQ_STATUS`` bit
      - the bit stays set
+   * - Read of ``IRQ_STATUS`` in the ``pclk`` cycle in which an event sets a bit
+     - returns the bit as it was before the event
+   * - Core reset within about 8 ``clk`` cycles after an adaptation ends
+     - the adaptation's ``IRQ_STATUS`` bit may or may not be set
    * - Any access while the core domain is in reset
      - see Resets at the APB port
 

@@ -354,13 +354,15 @@ An entry that reads the next group (``p + j(i) >= 4``) carries ``phi = W^-k`` an
 Two real frames share one complex inverse transform, so ``TAPS = 3`` takes six transforms.
 The rounding and saturation to 8 bits at the filter's scale of 2^-10 are given in the unit's
 section.
-If more bins are flagged than the flag limit (0 to 63, 62 after reset, so a single carrier can
+If more bins are flagged than the flag limit (0 to 127, 62 after reset, so a single carrier can
 adapt), if no bin is valid, or if a refit tap saturates, the shadow bank is not swapped and status
 says why.
 
 A carrier, or any traffic confined to one 1 GHz zone, excites every valid bin in one direction
-only, and the mean of ``E`` over bins then corrects such traffic only partly (a 1.02 gain error
-with a single 0.5 GHz carrier: images from -46 to about -57 dBc, where ideal taps reach -87 dBc).
+only, and the mean of ``E`` over bins then corrects such traffic only partly.
+No figure is promised for narrowband traffic.
+In one case of the reference model, a 1.02 gain error with a single 0.5 GHz carrier, the images
+went from -46 to about -57 dBc, where ideal taps reach -87 dBc.
 A least-squares fit of the taps weighted by each bin's ``S_yy`` would do better and is listed in
 the design review table.
 A three-tap filter on adjacent samples is a truncated differentiator, so it cancels a timing skew
@@ -374,6 +376,12 @@ sampled at the start), each captured, aligned, transformed and accumulated, then
 refit, the swap and ``irq``.
 The throughput limits of the specification's requirements are one capture pair within 10,000 cycles
 and the solve and refit of all 64 bins within 20,000 cycles.
+A pair counts from its capture start (``cap_start``) to the end of its accumulation
+(``acc_done``), with the history refill, for a capture taken once.
+Captures that are discarded or rejected and taken again add their own time, which the limit does
+not count.
+The solve and refit count from the solver's start (``sv_start``) to the refit's last tap write
+(``rf_done``), without the wait for the block boundary.
 
 Unit interfaces
 ---------------

@@ -133,8 +133,9 @@ Each pair runs as follows:
 
 After M pairs the sequencer pulses ``sv_start`` and waits for ``sv_done``, then pulses
 ``rf_start`` and waits for ``rf_done``.
-If ``flagged_count`` is at most ``FLAG_LIMIT`` and ``rf_saturated`` is low, it pulses
-``swap_req``, waits until ``swap_pending`` has risen and fallen again, and pulses ``evt_done``.
+If ``flagged_count`` is at most ``FLAG_LIMIT``, ``rf_saturated`` is low and ``valid_count`` is
+not zero, it pulses ``swap_req``, waits until ``swap_pending`` has risen and fallen again, and
+pulses ``evt_done``.
 Otherwise it pulses ``evt_fail`` and sets the reason bits in ``STATUS``.
 The sequencing adds about 20 cycles per pair to the time of the units it drives.
 

@@ -251,11 +251,14 @@ libraries, with the memory macro as a black box.
    * - solve and refit in the block, from ``sv_start`` to ``rf_done``
      - 15,258, 17,812 and 19,854 cycles at ``TAPS`` = 2, 3 and 4 (the throughput test at a69a57c)
      - 20,000
-   * - ``E`` error against the floating-point reference, well-conditioned bins
-     - below 2^-13.3
+   * - ``E`` error against the floating-point reference, white traffic
+     - below 2^-13.3 (300 bins, smallest normalised pivot 0.27 or more)
      - about 2^-14
+   * - ``E`` error, any bin with smallest normalised pivot ``d``
+     - below 2^-14 / ``d`` (1,500 bins from white traffic to a single carrier)
+     -
    * - ``E`` error, single-carrier bins
-     - below 2^-5.2
+     - below 2^-5.2 in the unit bench's 100 bins, 2^-4.7 in the sweep's 150
      -
    * - cells, ``bin_solver`` with its memory wrapper
      - 34,023
@@ -263,6 +266,17 @@ libraries, with the memory macro as a black box.
    * - cells, ``tap_refit``
      - 2,460
      -
+
+The smallest normalised pivot ``d`` of a bin is the smallest ``D_k`` of the factorisation of its
+normalised and loaded ``S_yy`` (largest part between 0.5 and 1), so it is at most 1 and a single
+carrier drives it towards the floor.
+The error grows about as ``1 / d``, and the bound for white traffic covers bins with ``d`` of
+0.27 or more that carry white traffic.
+A blend of a carrier and white traffic at the same ``d`` can reach 2^-12.9, inside the general
+bound.
+The general bound and the blended figures come from ``tests/unit/bin_solver/conditioning.py``
+(ten levels of white traffic against one carrier, 150 bins each), which is run by hand and not in
+CI.
 
 The CMAC latency is 7 cycles issue to issue, that of the reciprocal unit 18 cycles, and the unit
 accepts a new operand every 11 cycles.
