@@ -1195,6 +1195,30 @@ with the flow's own scripts (record r22c) and by the views and RC work of the sa
      - ``place.odb`` of runs r30 and r32, compared instance by instance and net by net; stage
        checksums and summaries of runs r33 and r34
      - open
+   * - CL-13
+     - Run r35 (a69a57c, clean checkout) ends with 16 pins over the 320 ps slew limit at SS after
+       the timing ECO's route: ``place8940/A`` at 384.2 ps, at the far end of a 105 um net driven
+       by an ``INVx2``, ``_138208_/Y`` at 354.9 ps, and 14 loads of a ``BUFx24`` wire buffer at up
+       to 350.4 ps at FF. The ECO repairs slew on its first routes' extraction to 240 ps, and the
+       route of every net that follows took these long nets past the limit. The final stage's
+       swaps to SLVT took the ``BUFx24`` net from 350 to 334 ps at SS and could do no more, since a
+       wire-limited net needs a buffer and a buffer needs a route.
+     - major
+     - Not yet fixed. A slew repair on the ECO's own extraction after its route, with the route
+       of the touched nets, is the next step (a scripted stage on the routed database).
+     - sign-off of run r35 (``electrical``), final stage's ``final_vt_swap.rpt``
+     - open (pending row)
+   * - CL-14
+     - In run r35 ``scan_in[0]`` meets the ``SI`` pin of its chain's first flop with no buffer
+       between, from placement on, and sign-off's ``port_buffers`` fails. The scan stage stitches
+       chains to the ports without a port buffer; in earlier runs a hold buffer happened to stand
+       on every scan input.
+     - major
+     - Not yet fixed. The scan stage should put a buffer at each scan input when it stitches, which
+       needs a new run from placement.
+     - sign-off of run r35 (``electrical``); the net of ``scan_in[0]`` in run r35's placement,
+       clock-tree, global-route, ECO and final databases
+     - open (pending row)
 
 Review of the overlapped refit and the event-toggle clear
 ---------------------------------------------------------
