@@ -1212,11 +1212,14 @@ with the flow's own scripts (record r22c) and by the views and RC work of the sa
      - In run r35 ``scan_in[0]`` meets the ``SI`` pin of its chain's first flop with no buffer
        between, from placement on, and sign-off's ``port_buffers`` fails. The scan stage stitches
        chains to the ports without a port buffer; in earlier runs a hold buffer happened to stand
-       on every scan input.
+       on every scan input. Sign-off's hold check also misses on two scan inputs in both modes:
+       ``scan_in[0]`` by 18.7 ps at SS and ``scan_in[2]`` (to ``stored[71]`` of accumulator slice
+       0) by 7.5 ps at FF, where the flow's own timing read +5.9 ps of hold at FF after the final
+       stage.
      - major
      - Not yet fixed. The scan stage should put a buffer at each scan input when it stitches, which
        needs a new run from placement.
-     - sign-off of run r35 (``electrical``); the net of ``scan_in[0]`` in run r35's placement,
+     - sign-off of run r35 (``electrical``, ``slack``); the net of ``scan_in[0]`` in run r35's placement,
        clock-tree, global-route, ECO and final databases
      - open (pending row)
 

@@ -29,3 +29,4 @@ r30,"frozen RTL; make signoff in a clean clone of edf39c0 with an empty build fo
 r31,"frozen RTL; r30's clone and build folder pulled to c96e18e (ECO slew margin 25%, setup margin 50 ps); make signoff ran the ECO, final stage, views, the whole sign-off run and the own checks; stages up to detailed route are r30's",signoff (whole run: PASS),+17.0,0.0,+1.8,none at global route; allowed in the ECO global route,0,14235.6,129653,305.21 x 203.58,r31_eco_margins.rst
 r33,"frozen RTL; make signoff in a clean clone of cf5b6a0, pulled to 071d125 before the ECO; stopped in the ECO's route when its machine was shut down",eco (stopped),+9.0 (extracted at detailed route),,-8.9 (extracted at detailed route),none at global route,,14235.6,128283,305.21 x 203.58,r33_clean_checkout.rst
 r34,"frozen RTL; make signoff in a clean clone of 071d125 with an empty build folder, pulled to 4ad0cd6 (final-stage setup swaps) after the ECO; every stage, ECO, final stage, views, the whole sign-off run and the own checks",signoff (whole run: PASS),+11.8,0.0,+6.2,none at global route; allowed in the ECO global route,0,14235.6,129671,305.21 x 203.58,r34_clean_checkout.rst
+r35,"a69a57c (refit overlap, toggle clear); make signoff in a clean clone with an empty build folder; every stage, views, the whole sign-off run and the own checks","signoff (whole run: FAIL, electrical and slack)",+29.2,0.0,"-18.7 (sign-off, scan_in[0] at SS; flow +5.9)",none at global route; allowed in the ECO global route,0,17197.9 (final),130409,305.21 x 203.58,r35_clean_checkout.rst

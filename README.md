@@ -12,7 +12,7 @@ It is hardened flat, with 18 SRAM macros, and is the first block built with our 
 
 ![Routed design](runs/layout.png)
 
-The picture is the routed design of run r34 (`runs/runs.csv`), drawn by `make picture`: the accumulator columns along the
+The picture is the routed design of run r35 (`runs/runs.csv`), drawn by `make picture`: the accumulator columns along the
 south edge, the spectra, solution, FFT and twiddle memories in the north row, the capture register
 files as two facing pairs on the east side above the PLL keep-out (hatched, south-east), the filter
 and APB logic to the west. Grey cells are buffers and hold delay cells added by the flow; fillers
@@ -20,29 +20,35 @@ are not drawn.
 
 ## Targets and results
 
-Run r34 is signed off: **SIGNOFF PASS** in both modes at every corner, 27 checks passing, no
-sign-off row pending. It is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout
-with an empty build folder: commit 071d125 was cloned, every stage from the technology set-up to
-the timing ECO ran there, and after the ECO the clone was pulled to 4ad0cd6, which adds a setup
-repair to the final stage; make then ran the final stage, GDS, extraction, views, the whole
-sign-off run and the project's own checks. The stage stamps hash each stage's inputs, and 4ad0cd6
-changes only the final stage's scripts, so r34 is what `make signoff` gives at 4ad0cd6 from a clean
-checkout. It is recorded in `runs/r34_clean_checkout.rst`; `runs/signoff.csv` holds its figures.
-Requirement 5 stays unmet after three attempts and is the one pending row (`check-rc`, the
-project's own check), so `make signoff` exits with an error for it alone.
+The RTL is at commit a69a57c, which mends two defects of the RTL before it: the solve and refit
+took 20,018 cycles at `TAPS = 4`, and a core reset could raise a false interrupt when its branch
+into the APB side arrived late. Run r35 is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a
+clean checkout of a69a57c with an empty build folder. It is **not signed off**: timing closes
+(setup +29.2 ps, hold +5.9 ps on the flow's extraction), but sign-off's `electrical` check fails on
+16 pins over the 320 ps slew limit after the timing ECO's route (CL-13) and on `scan_in[0]`, which
+meets its first scan flop with no port buffer (CL-14). Both stand in `signoff/pending`, and both
+need buffers and a route on the routed database or a new run. The whole sign-off run ended in SIGNOFF FAIL with 25 checks passing; its `slack` check also
+fails on hold at two scan inputs (`scan_in[0]` by 18.7 ps at SS, `scan_in[2]` by 7.5 ps at FF),
+which the flow's own timing does not see (CL-14). It is recorded in
+`runs/r35_clean_checkout.rst`.
 
-| Figure | Limit or aim | Run r34 (clean checkout, 4ad0cd6) | Run r31 (c96e18e; ECO onward on r30's routes) |
+The last signed-off layout is run r34, of the RTL before a69a57c (release 1.0, below), with
+**SIGNOFF PASS** in both modes at every corner and 27 checks passing. Requirement 5 stays unmet
+after three attempts (`check-rc`, the project's own check), so `make signoff` exits with an error
+for it in every run.
+
+| Figure | Limit or aim | Run r35 (clean checkout, a69a57c) | Run r34 (clean checkout, 4ad0cd6) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | SIGNOFF PASS, 27 checks |
-| Setup at 1.0 GHz, SS, extracted | >= 0; aim +10 ps | +11.8 ps in `func` | +17.0 ps |
-| Hold, FF, extracted | >= 0; aim +5 ps | +6.2 ps in both modes | +1.8 ps (aim not met) |
-| Slew, 320 ps | none over | none over, worst 271.5 ps at SS | none over, worst 296.7 ps |
-| Other sign-off checks | pass | all pass, power 159.9 mW | all pass, power 159.9 mW |
-| Requirement 5, 1,000 worst endpoints within 15 ps | | 605 off, at most 100.4 ps, layers within 4.5% (pending) | 608 off, at most 72.0 ps |
-| Requirement 6, stage margins over 95th-percentile loss | | 140 / 70 / 75 ps against 93.8 / 53.9 / 41.1 | 140 / 70 / 75 against 93.8 / 53.9 / 39.2 |
-| Own checks (utilization, SLVT, clock slew, reset and scan simulation) | pass | pass: 52.40% start, 57.39% final, SLVT 1.75%, 30 chains shifted | pass |
-| Stage peak memory | about 40 GB | ECO 48.8 GB, detailed route 45.7 GB (not met) | ECO 48.8 GB, detailed route 46.0 GB |
-| Time on 8 threads | | 4 h 26 min from synthesis to the views (ECO 115 min), then 73 min of sign-off | ECO 118 min, sign-off 60 min |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**, 25 checks pass, `electrical` and `slack` fail (pending) | **SIGNOFF PASS**, 27 checks |
+| Setup at 1.0 GHz, SS, extracted | >= 0; aim +10 ps | +29.2 ps in `func` | +11.8 ps |
+| Hold, FF, extracted | >= 0; aim +5 ps | -18.7 ps at SS and -7.5 ps at FF, scan inputs only (flow: +5.9 ps) | +6.2 ps in both modes |
+| Slew, 320 ps | none over | 16 pins over, worst 384.2 ps at SS | none over, worst 271.5 ps at SS |
+| Other sign-off checks | pass | all pass, power 160.0 mW, IR 2.45% | all pass, power 159.9 mW |
+| Requirement 5, 1,000 worst endpoints within 15 ps | | 957 off, at most 156.2 ps, layer table off (pending) | 605 off, at most 100.4 ps, layers within 4.5% (pending) |
+| Requirement 6, stage margins over 95th-percentile loss | | 140 / 70 / 75 ps against 107.5 / 18.8 / 38.8 | 140 / 70 / 75 ps against 93.8 / 53.9 / 41.1 |
+| Own checks (utilization, SLVT, clock slew, reset and scan simulation) | pass | pass: 52.45% start, 57.50% final, SLVT 1.61%, 30 chains shifted | pass |
+| Stage peak memory | about 40 GB | ECO 48.9 GB, detailed route 45.6 GB (not met) | ECO 48.8 GB, detailed route 45.7 GB |
+| Time on 8 threads | | 4 h 36 min from synthesis to the end of the ECO (ECO 118 min), sign-off 77 min | 4 h 26 min to the views, sign-off 73 min |
 
 Run r34's ECO route took back 53.8 ps of setup, more than the ECO's 50 ps margin (-3.1 ps at one
 endpoint), and about 7 ps of hold (CL-10). The final stage now repairs both without moving a wire:
@@ -50,14 +56,15 @@ LVT to SLVT swaps on the worst setup paths (five cells, to +11.8 ps), then faste
 slower cells on the hold paths (to +6.2 ps). The delay cells that the ECO puts in front of scan
 inputs left under its hold margin (CL-11) kept every such input out of the last hold misses.
 
-The larger table gives run r34's figures. Figures on SRAM timing rest on the macros' typical-only
+The larger table gives run r34's figures, the signed-off layout of the RTL before a69a57c, except
+the throughput rows, which are measured on a69a57c. Figures on SRAM timing rest on the macros' typical-only
 views and are estimates.
 
 | Target (specification's requirements) | Limit | Result | Run, commit |
 |---|---|---|---|
-| Capture pair, transformed and accumulated | 10,000 cycles | 8,928 cycles | r34 sign-off bench, 25f805f RTL |
-| Solve and refit of 64 bins | 20,000 cycles | 17,992 cycles (includes the wait for the block boundary) | r34 sign-off bench |
-| Transmit-to-DAC latency, fixed | 8 cycles | 7 at every word | r34 sign-off bench |
+| Capture pair, `cap_start` to `acc_done` | 10,000 cycles | 8,898 cycles at `TAPS` = 2, 3 and 4 | `make taps-throughput` at a69a57c |
+| Solve and refit of 64 bins, `sv_start` to `rf_done` | 20,000 cycles | 17,812 cycles at `TAPS = 3`; 15,258 at 2 and 19,854 at 4 | `make taps-throughput` at a69a57c |
+| Transmit-to-DAC latency, fixed | 8 cycles | 7 at every word | sign-off bench at a69a57c |
 | Bench runs, coverage, mutants | all pass; 90%; 26 of 30 and 14 of 20 | pass; 99.7% lines, 98.7% branches; 27 of 30 and 16 of 20 | r34 sign-off |
 | Gate-level bench on the synthesized and final netlists, equivalence, LVS | pass | pass (LVS traces the GDS metal to the cells' pins, since the kit has no LVS deck; antenna is not judged, since the kit has no antenna rules) | r34 sign-off |
 | Setup at 1.0 GHz, SS, extracted | >= 0 | +11.8 ps in `func` (`shift` at 100 MHz: +5.36 ns) | r34 sign-off, 4ad0cd6 |
@@ -85,6 +92,10 @@ run r30; its figures are kept in its record.
 
 ## Release 1.0
 
+Release 1.0 is commit 4ad0cd6, with the RTL before a69a57c. That RTL misses the 20,000-cycle solve
+and refit at `TAPS = 4` (20,022 cycles in `make taps-throughput-fault`) and can raise a false
+interrupt at a core reset (`make unit-apb_reset_order-fault`). No release holds a69a57c yet, since
+its layout is not signed off.
 Release 1.0 is commit 4ad0cd6. It holds the frozen RTL (25f805f), the testbench and models, the
 constraints of both modes, the flow library and this block's flow files, the sign-off
 configuration, the view targets and the documents. `make signoff` from a clean checkout of it
@@ -104,6 +115,19 @@ requirement 5, and `make signoff` exits with an error for it alone.
 
 Closed:
 
+- The solve and refit meet 20,000 cycles at every offered `TAPS` (a69a57c): the refit converts
+  each transform's taps while the next one runs. `make taps-throughput` builds the block at
+  `TAPS` = 2, 3 and 4 and holds both throughput limits, counted as the specification's section
+  Sequencing defines them (review RT-12, RT-15).
+- A core reset no longer depends on its in-reset flag reaching the APB side before the cleared
+  event toggles (a69a57c): the toggles clear only after 16 cycles of reset. The
+  `apb_reset_order` unit bench delays either branch by up to 3.5 ns and fails on the RTL before
+  a69a57c (RT-1 to RT-9).
+- The specification, interface document and integration notes state the twiddle values and
+  their survival of a core reset, the supported `pclk` period (4 ns), the narrowband figure as
+  one reference case, the `IRQ_STATUS` read against an event, the swap condition, the
+  `FLAG_LIMIT` range, the throughput limits' events and the `E` error bound by the smallest
+  normalised pivot.
 - The specification (`doc/plan.rst`), the interface document, the integration notes with the
   hand-off views, the verification notes and the design review table, with the reviews of the
   changed plan, of the two SRAM clock joins and the findings of the full passes.
@@ -174,6 +198,12 @@ Closed:
 
 Open:
 
+- Run r35, the layout of a69a57c, is not signed off: 16 pins over the slew limit after the ECO's
+  route (CL-13) and no port buffer on `scan_in[0]` (CL-14), both in `signoff/pending`. A slew and
+  port-buffer repair with a route of the touched nets on r35's routed database, or a new run with
+  a buffer at each scan input, is the next step, followed by a whole sign-off run.
+- At `TAPS = 4` the solve and refit leave 146 cycles of the 20,000 (RT-12), and no accuracy is
+  stated for `TAPS` = 2 and 4 (RT-13).
 - The ECO routes every net again, which takes back setup and hold (run r34: 53.8 ps and about
   7 ps). This OpenROAD has no incremental detailed route: routing again only the nets of a second
   repair worked through every region and needed more memory than a route from scratch (CL-2). The
@@ -222,7 +252,7 @@ counts as signed off), OpenROAD and the OpenROAD flow scripts' ASAP7 platform in
 KLayout with its Python module, Yosys, Verilator, Icarus Verilog, Python 3 with numpy and pytest.
 
 ```
-make test          # what CI runs: sign-off bench with coverage and mutants, reference tests, unit benches, flow through placement and its checks
+make test          # what CI runs: sign-off bench with coverage and mutants, reference tests, unit benches, solve and refit time at each TAPS, flow through placement and its checks
 make model-vectors # regenerate the bench's expected results (after an RTL timing change)
 make gds           # synthesis through detailed route, the timing ECO, final database and GDS into build/flow
 make views         # hand-off views into build/views, then check-lef on the abstract
@@ -238,8 +268,9 @@ peak memory to `build/flow/logs/resources.txt`.
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
 
-`make test` from a clean clone with an empty HOME (`.ci/run`) passed at release 1.0 (4ad0cd6) in
-27:01 on an otherwise idle machine, as it did at commit 5707095 in 28:38 and at 358f5b2 in 32:54,
+`make test` from a clean clone with an empty HOME (`.ci/run`) passed at commit 92ff2c1 in 28:52,
+beside the views and sign-off run of r35 (so not on an idle machine), and at release 1.0 (4ad0cd6)
+in 27:01 on an otherwise idle machine, as it did at commit 5707095 in 28:38 and at 358f5b2 in 32:54,
 with its parts side by side (`make test -j 9`, flow on 8 threads, sign-off bench on 4 jobs). The
 later commits change only records and documents. CI aims at 20 minutes;
 placement sets the time (parts measured at 358f5b2):
