@@ -55,6 +55,12 @@ and reads the constraints and the block's RC fit where the stage times the desig
      - ``flow/lib/eco.tcl``
      - ``route/eco.odb``, ``eco_before.spef``, ``eco_after.spef``, ``eco_port_skew.rpt``,
        ``eco_scan_hold.rpt``
+   * - Post-route patch
+     - ``patch``
+     - ``flow/lib/patch.tcl``
+     - ``route/patch.odb``, ``patch_after.spef``, ``patch_port_buffers.rpt``,
+       ``patch_port_hold.rpt``, ``patch_touched.rpt``, ``patch_before_electrical.rpt``,
+       ``patch_electrical.rpt``, ``patch_port_hold_after.rpt``
    * - Final stage
      - ``final``
      - ``flow/lib/final.tcl``
@@ -119,7 +125,7 @@ The library sources these files from ``$BLOCK_DIR`` at the stage named.
      - placement, clock tree, global route, ``check-margins``
      - setup margin of each stage in ps
    * - ``route.tcl``
-     - global route, detailed route, ECO
+     - global route, detailed route, ECO, post-route patch
      - layer capacity adjustment, slew and hold margins after global route, router iterations
    * - ``eco.tcl``
      - timing ECO
@@ -127,6 +133,11 @@ The library sources these files from ``$BLOCK_DIR`` at the stage named.
        that the ECO puts in front of each scan input left under the hold margin
        (``eco_scan_hold_cell``, its setup floor and rounds; without ``eco_scan_hold_cell`` the
        step is left out)
+   * - ``patch.tcl``
+     - post-route patch
+     - slew margin of the patch's repair, the port buffer cell, the hold margin, setup floor,
+       delay cell and rounds at paths from input ports, and the most instances that a patch may
+       touch
    * - ``final.tcl``
      - final stage
      - threshold-voltage swap limits for setup (``setup_swap_target``, ``setup_swap_hold_floor``),
@@ -207,7 +218,7 @@ Deleting a stamp forces its stage, and ``make clean-flow`` removes the whole flo
 Threads and memory
 ------------------
 
-The stages run with ``THREADS`` (default 8) and the detailed route and ECO with ``ROUTE_THREADS``
+The stages run with ``THREADS`` (default 8) and the detailed route, ECO and patch with ``ROUTE_THREADS``
 (8 for this block, as fast as 12 here), pinned so that runs repeat.
 Each stage appends its wall time and peak memory to ``build/flow/logs/resources.txt``.
 Placement, clock tree and global route repeat at 8 threads apart from the mirroring of one

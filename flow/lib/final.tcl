@@ -1,16 +1,21 @@
 source flow/lib/open.tcl
 source flow/lib/report.tcl
 set ::clock_tree_built 1
-load_stage $::env(IN_ODB)
+
+# ROUTED EXTRACTION
+# The swaps below move no wire, so they are timed on the extraction of these very wires that the
+# stage before wrote. It is read before the constraints, so that each port budget counts from the
+# register nearest the clock's mean arrival on the extracted tree, as in sign-off.
+read_db $::env(IN_ODB)
+set_parasitics
+set_repair_cells
+foreach corner $::flow_corners {
+    read_spef -corner $corner $::env(ROUTE_SPEF)
+}
+read_constraints
 set_propagated_clock [all_clocks]
 source flow/lib/vt_swap.tcl
 source $::env(BLOCK_DIR)/final.tcl
-
-# ECO EXTRACTION
-# The swaps below move no wire, so they are timed on the ECO's extraction of these very wires.
-foreach corner $::flow_corners {
-    read_spef -corner $corner $::env(ECO_SPEF)
-}
 
 # SETUP REPAIR
 # The ECO's route of every net can take back more setup than its margin (run r34: from +50 ps on

@@ -18,6 +18,7 @@ CTS_DB        = $(FLOW_DIR)/cts/cts.odb
 GROUTE_DB     = $(FLOW_DIR)/route/groute.odb
 ROUTE_DB      = $(FLOW_DIR)/route/route.odb
 ECO_DB        = $(FLOW_DIR)/route/eco.odb
+PATCH_DB      = $(FLOW_DIR)/route/patch.odb
 FINAL_DB      = $(FLOW_DIR)/final/final.odb
 FINAL_GDS     = $(FLOW_DIR)/final/final.gds
 
@@ -141,19 +142,40 @@ $(ECO_DB): $(STAMPS)/eco.hash
 	@cat $(@D)/eco_before_summary.rpt $(@D)/eco_summary.rpt
 	@grep -E "^eco:|violation" $(LOGS)/eco.log | tail -3
 
-# FINAL DATABASE, NETLIST AND GDS
+# The ECO writes its extraction of its wires beside its database.
 ECO_SPEF     = $(FLOW_DIR)/route/eco_after.spef
-FINAL_INPUTS = $(ECO_DB) $(ECO_SPEF) $(SDC_FILES) constraints/interfaces.sdc flow/lib/open.tcl $(RC_FIT_INPUT) flow/lib/final.tcl \
-    flow/lib/report.tcl flow/lib/vt_swap.tcl $(BLOCK_DIR)/final.tcl
-# The ECO writes its extraction of the final wires beside its database.
 $(ECO_SPEF): $(ECO_DB)
+
+# POST-ROUTE PATCH
+# Port buffers, slew repair and hold at port paths on the ECO's extraction, new global routes for the
+# touched nets, and a detailed route of every net. It takes as many threads and as much memory as the
+# detailed route.
+PATCH_INPUTS = $(ECO_DB) $(ECO_SPEF) $(SDC_FILES) constraints/interfaces.sdc flow/lib/open.tcl $(RC_FIT_INPUT) \
+    flow/lib/patch.tcl flow/lib/report.tcl $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/patch.tcl
+$(STAMPS)/patch.hash: $(PATCH_INPUTS) FORCE
+	$(call stamp,$(PATCH_INPUTS),MAX_FANOUT=$(MAX_FANOUT) ROUTE_THREADS=$(ROUTE_THREADS))
+
+$(PATCH_DB): $(STAMPS)/patch.hash
+	@mkdir -p $(@D) $(LOGS)
+	OUT_DIR=$(@D) IN_ODB=$(ECO_DB) ECO_SPEF=$(ECO_SPEF) THREADS=$(ROUTE_THREADS) $(MEASURE) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/lib/patch.tcl > $(LOGS)/patch.log 2>&1 \
+	    || { tail -20 $(LOGS)/patch.log; exit 1; }
+	@cat $(@D)/patch_before_summary.rpt $(@D)/patch_summary.rpt
+	@grep -E "^patch:|violation" $(LOGS)/patch.log | tail -4
+
+# The patch writes its extraction of the final wires beside its database.
+PATCH_SPEF   = $(FLOW_DIR)/route/patch_after.spef
+$(PATCH_SPEF): $(PATCH_DB)
+
+# FINAL DATABASE, NETLIST AND GDS
+FINAL_INPUTS = $(PATCH_DB) $(PATCH_SPEF) $(SDC_FILES) constraints/interfaces.sdc flow/lib/open.tcl $(RC_FIT_INPUT) flow/lib/final.tcl \
+    flow/lib/report.tcl flow/lib/vt_swap.tcl $(BLOCK_DIR)/final.tcl
 
 $(STAMPS)/final.hash: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_INPUTS),THREADS=$(THREADS))
 
 $(FINAL_DB): $(STAMPS)/final.hash
 	@mkdir -p $(@D) $(LOGS)
-	OUT_DIR=$(@D) IN_ODB=$(ECO_DB) ECO_SPEF=$(ECO_SPEF) $(MEASURE) $(OPENROAD) flow/lib/final.tcl > $(LOGS)/final.log 2>&1 \
+	OUT_DIR=$(@D) IN_ODB=$(PATCH_DB) ROUTE_SPEF=$(PATCH_SPEF) $(MEASURE) $(OPENROAD) flow/lib/final.tcl > $(LOGS)/final.log 2>&1 \
 	    || { tail -20 $(LOGS)/final.log; exit 1; }
 	@cat $(@D)/final_summary.rpt $(@D)/final_units.rpt
 
