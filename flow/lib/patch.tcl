@@ -8,7 +8,8 @@
 #    nearest the clock's mean arrival on the extracted clock tree, as in sign-off;
 #  - every input port whose net meets a cell other than a buffer gets a buffer of its own (the scan
 #    stage stitches each chain's first flop to its scan input directly);
-#  - slew, capacitance and fanout are repaired on the extracted wires;
+#  - slew, capacitance and fanout are repaired on the extracted wires, and the loads that the repair
+#    leaves slow get a buffer of their own;
 #  - endpoints of input ports that hold by less than a margin get delay cells in front of them;
 # then the nets of new, resized or moved cells get new global routes, the others keep theirs, and
 # every net is routed again in detail along its global route.
@@ -22,6 +23,7 @@ set_parasitics
 set_repair_cells
 source $block_dir/route.tcl
 source $block_dir/patch.tcl
+source flow/lib/vt_swap.tcl
 
 # Nets that this stage changes are estimated from placement; every other net keeps the extraction.
 estimate_parasitics -placement
@@ -147,6 +149,51 @@ proc delay_port_endpoints {margin_ps setup_floor_ps cell rounds file} {
     return $added
 }
 
+# SLOW LOADS
+# The resizer judges a net's slew on the extraction but plans its buffers on estimated wires, and it
+# leaves a net whose estimate is fast: on run r35's ECO database it left 14 loads of one BUFx24 wire
+# buffer at up to 351 ps at SS (CL-13), and the patch's route took them to 356 ps. So each net whose
+# loads are still over limit_ps less margin_pct after the repair gets a buffer of the given cell at
+# the centre of those loads, which then drives them alone. Writes what it did to file and returns the
+# number of buffers added.
+proc buffer_slow_loads {limit_ps margin_pct cell file} {
+    set out [open $file w]
+    set threshold [expr {$limit_ps * (100 - $margin_pct) / 100.0}]
+    puts $out "# Loads over $threshold ps of slew at any corner after the repair, given a $cell of their own for each net."
+    if {![llength [get_lib_cells */$cell]]} { error "buffer_slow_loads: no Liberty cell $cell" }
+    set pins [slew_violator_pins $threshold $::env(OUT_DIR)/patch_slow_loads.violators]
+    set nets [dict create]
+    foreach name $pins {
+        set pin [get_pins $name]
+        if {[get_property $pin direction] ne "input"} {
+            puts $out "$name: a driver's pin, left to the repair"
+            continue
+        }
+        dict lappend nets [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    set added 0
+    dict for {net loads} $nets {
+        set x 0.0
+        set y 0.0
+        foreach pin $loads {
+            set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
+            set x [expr {$x + [lindex $location 0]}]
+            set y [expr {$y + [lindex $location 1]}]
+        }
+        set location [core_point [expr {round($x / [llength $loads])}] [expr {round($y / [llength $loads])}]]
+        incr added
+        set name slow_load_$added
+        insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name $name -net_name ${name}_net -location $location
+        puts $out [format "%s: %d loads (%s) behind %s at %s um" $net [llength $loads] \
+            [join [lmap pin $loads {get_full_name $pin}] " "] $name $location]
+    }
+    # The threshold served the search; Liberty's limit stands again for the reports.
+    set_max_transition $limit_ps [current_design]
+    puts $out "buffers added: $added"
+    close $out
+    return $added
+}
+
 # BEFORE
 report_stage patch_before $::env(UNITS)
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $::env(OUT_DIR)/patch_before_electrical.rpt
@@ -164,6 +211,8 @@ global_route -start_incremental
 set added [buffer_bare_ports $patch_port_buffer_cell $::env(OUT_DIR)/patch_port_buffers.rpt]
 puts "patch: $added input ports given a buffer"
 repair_design -slew_margin $patch_slew_margin -verbose
+set added [buffer_slow_loads $patch_slew_limit $patch_slew_margin $patch_slow_load_cell $::env(OUT_DIR)/patch_slow_loads.rpt]
+puts "patch: $added nets with slow loads given a buffer at their loads"
 unset_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 set added [delay_port_endpoints $patch_port_hold_margin $patch_port_hold_setup_floor $patch_port_hold_cell \
     $patch_port_hold_rounds $::env(OUT_DIR)/patch_port_hold.rpt]

@@ -4,6 +4,10 @@
 # one BUFx24 (CL-13). A margin of 10% repairs each net over 288 ps, so the patch's own short routes
 # keep a tenth of the limit in hand.
 set patch_slew_margin 10
+# Liberty's slew limit in ps, and the buffer put at the centre of the loads that the repair leaves
+# over the limit less the margin (14 loads of one net over 69 x 18 um in run r35).
+set patch_slew_limit 320
+set patch_slow_load_cell BUFx6f_ASAP7_75t_L
 # Each input port that meets logic directly gets this buffer beside its pin.
 set patch_port_buffer_cell BUFx2_ASAP7_75t_L
 # Hold margin in ps for paths from input ports. The flow's timer loads both corners and takes, for
