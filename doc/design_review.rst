@@ -1019,11 +1019,15 @@ with the flow's own scripts (record r22c) and by the views and RC work of the sa
        changed by a hold repair on the ECO's own extraction and every other net routed, the
        detailed router worked through every region again and held 27.4 GB at 10% of its first
        pass, more than a route from scratch. A second hold repair after the ECO therefore costs a
-       whole route.
+       whole route. On run r35's ECO database, with the 70 nets of a 37-cell patch cleared and
+       every other net routed, the router held 42 GB at a fifth of its first pass and then stopped
+       on an untouched net (DRT-1231, no access point on a flop's scan enable pin).
      - minor
      - Hold after the ECO is repaired without moving a wire (CL-3). Stopped before the machine ran
-       out of memory.
-     - record r22c
+       out of memory. The post-route patch stage (CL-13, CL-14) pays for the whole route: it keeps
+       the global routes of untouched nets and routes every net again in detail.
+     - record r22c; the first trial of the patch stage on run r35's ECO database (this session's
+       ``patch.log``, not kept)
      - open (tool)
    * - CL-3
      - After run r22's ECO, seven endpoints hold by less than 5 ps at FF: two SRAM inputs
@@ -1204,10 +1208,15 @@ with the flow's own scripts (record r22c) and by the views and RC work of the sa
        swaps to SLVT took the ``BUFx24`` net from 350 to 334 ps at SS and could do no more, since a
        wire-limited net needs a buffer and a buffer needs a route.
      - major
-     - Not yet fixed. A slew repair on the ECO's own extraction after its route, with the route
-       of the touched nets, is the next step (a scripted stage on the routed database).
-     - sign-off of run r35 (``electrical``), final stage's ``final_vt_swap.rpt``
-     - open (pending row)
+     - Commit a4db90f adds the post-route patch stage (``make patch``) between the ECO and the
+       final stage. On the ECO's own extraction after its route it repairs slew with a margin of
+       10% (288 ps); on run r35's ECO database that was 10 nets, with 7 buffers and one resized
+       driver. The global routes of the nets it leaves alone are kept, the touched nets get new
+       ones, and every net is routed again in detail along them (a route among kept wires stopped,
+       CL-2).
+     - ``patch_before_electrical.rpt`` and ``patch_electrical.rpt`` of run r36 (run r35's ECO
+       database, patch onward at a4db90f); sign-off ``electrical`` of run r36
+     - fixed (run r36: SIGNOFF PASS, no pin over 320 ps, worst 289.6 ps at SS)
    * - CL-14
      - In run r35 ``scan_in[0]`` meets the ``SI`` pin of its chain's first flop with no buffer
        between, from placement on, and sign-off's ``port_buffers`` fails. The scan stage stitches
@@ -1217,11 +1226,40 @@ with the flow's own scripts (record r22c) and by the views and RC work of the sa
        0) by 7.5 ps at FF, where the flow's own timing read +5.9 ps of hold at FF after the final
        stage.
      - major
-     - Not yet fixed. The scan stage should put a buffer at each scan input when it stitches, which
-       needs a new run from placement.
-     - sign-off of run r35 (``electrical``, ``slack``); the net of ``scan_in[0]`` in run r35's placement,
-       clock-tree, global-route, ECO and final databases
-     - open (pending row)
+     - The flow's stages read the constraints before the extraction, so each port budget's
+       reference register (the one nearest the clock's mean arrival, chosen as the constraints are
+       read) was chosen on estimated clock wires. On r35's final database the flow's reference for
+       ``clk``, ``u_accumulator.g_slice[2].u_slice.stored[112]``, is clocked at 383.4 ps at SS on
+       the extraction, 32.6 ps after sign-off's (``u_accumulator.u_mac.product_im[23]``,
+       350.8 ps), so every input path held about 33 ps better in the flow than in sign-off
+       (+13.9 ps against -18.7 ps at ``scan_in[0]``). Commit a4db90f: the patch stage and the
+       final stage read the extraction first and the constraints after it; on run r35's ECO
+       database the flow then reads -18.8 ps at ``scan_in[0]``, as sign-off does. The patch stage
+       gives each input port that meets anything but a buffer (the kit's ``BUF`` and ``HB``
+       cells) a ``BUFx2`` beside its pin, which on that database was ``scan_in[0]`` alone, and a
+       ``HB1xp67`` delay cell in front of each endpoint of an input port under 15 ps of hold at
+       either corner where setup keeps 150 ps: 28 cells, on the scan inputs of ``stored[71]``,
+       ``stored[9]`` and ``stored[51]`` of accumulator slice 0, 21 filter input registers behind
+       ``tx_valid`` and ``tx_data[108]``, two capture registers behind ``obs_data`` and two APB
+       address registers.
+     - ``patch_port_buffers.rpt``, ``patch_port_hold.rpt`` and ``patch_before_summary.rpt`` of
+       run r36; sign-off ``electrical`` and ``slack`` of run r36; a timing probe of run r35's final
+       database with the flow's constraints
+     - fixed (run r36: SIGNOFF PASS, no port without a buffer, hold +5.6 ps at FF and +5.8 ps at SS, no input path among the worst)
+   * - CL-15
+     - The stages up to the timing ECO still read the constraints before any extraction, so the
+       ECO's hold repair and its delay cells at scan inputs (CL-11) judge input paths against a
+       reference register chosen on estimated clock wires, about 33 ps kind to input hold in run
+       r35. The patch stage judges them again on the extraction, so the layout is not affected,
+       but the ECO does repair work that the patch stage then redoes. ``flow/lib/patch.tcl`` also
+       repeats the ECO's legalisation and wire clearing (``clear_wires``) rather than sharing them.
+     - minor
+     - Not changed in this release: a change to ``flow/lib/eco.tcl`` runs the ECO again (about two
+       hours), and run r36 is built on run r35's ECO database. The ECO should read its extraction
+       before the constraints, as the patch stage does, and share the procedures with it, at the
+       next run from placement.
+     - timing probe of run r35's final database; ``duplicates`` on commit a4db90f
+     - open
 
 Review of the overlapped refit and the event-toggle clear
 ---------------------------------------------------------

@@ -14,6 +14,10 @@ Stages
 Each stage reads the database of the stage before it and writes its own under ``build/flow``.
 Every OpenROAD stage starts from ``flow/lib/open.tcl``, which reads the kit's LEF and Liberty,
 and reads the constraints and the block's RC fit where the stage times the design.
+The patch and final stages read the routed extraction before the constraints, since the constraints
+choose each port budget's reference register by its clock arrival as they are read: on estimated
+clock wires that choice was 33 ps off sign-off's in run r35 (CL-14). The stages up to the timing
+ECO still read the constraints first (CL-15).
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +63,7 @@ and reads the constraints and the block's RC fit where the stage times the desig
      - ``patch``
      - ``flow/lib/patch.tcl``
      - ``route/patch.odb``, ``patch_after.spef``, ``patch_port_buffers.rpt``,
-       ``patch_port_hold.rpt``, ``patch_touched.rpt``, ``patch_before_electrical.rpt``,
+       ``patch_port_hold.rpt``, ``patch_slow_loads.rpt``, ``patch_touched.rpt``, ``patch_before_electrical.rpt``,
        ``patch_electrical.rpt``, ``patch_port_hold_after.rpt``
    * - Final stage
      - ``final``
@@ -135,7 +139,7 @@ The library sources these files from ``$BLOCK_DIR`` at the stage named.
        step is left out)
    * - ``patch.tcl``
      - post-route patch
-     - slew margin of the patch's repair, the port buffer cell, the hold margin, setup floor,
+     - slew limit and margin of the patch's repair, the buffer for slow loads, the port buffer cell, the hold margin, setup floor,
        delay cell and rounds at paths from input ports, and the most instances that a patch may
        touch
    * - ``final.tcl``
@@ -226,15 +230,16 @@ register (runs r27 and r27rep); the detailed route did not repeat exactly on 12 
 1,350,040 vias against 1,349,244 in run r18 on the same global routes).
 For this block of about 130,000 instances, synthesis took 2 minutes, placement 17, the clock tree
 7 and global route about 32 (runs r22 and r27), the detailed route 65 minutes on 12 threads at
-46.3 GB (run r22) and 45.6 GB on 8 threads (run r27), and the timing ECO about 85 minutes at
-47.7 GB (run r22).
+46.3 GB (run r22) and 45.6 GB on 8 threads (run r27), the timing ECO about 85 minutes at
+47.7 GB (run r22), and the post-route patch, which routes every net again, 97 minutes at 48.9 GB
+(run r36).
 The detailed-route stage stops after the router's second pass (``first_route_end_iteration``),
 because the ECO routes every net again and reads that stage's wires only for its extraction; on
 run r30's global routes this saved about 30 minutes and moved the 1,000 worst endpoints by
 5.3 ps at the 95th percentile (record r31). Its ``route_drc.rpt`` therefore lists the violations
 that the ECO's own route clears.
 The router's memory does not depend on its thread count or the allocator, so the detailed route
-and the ECO of a block this size need nearly all of a 48 GB machine, and no other OpenROAD session
+the ECO and the patch of a block this size need nearly all of a 48 GB machine, and no other OpenROAD session
 on a full database should run beside them.
 
 Technology set-up, RC fit and margins for a new block

@@ -12,7 +12,7 @@ It is hardened flat, with 18 SRAM macros, and is the first block built with our 
 
 ![Routed design](runs/layout.png)
 
-The picture is the routed design of run r35 (`runs/runs.csv`), drawn by `make picture`: the accumulator columns along the
+The picture is the routed design of run r36 (`runs/runs.csv`), drawn by `make picture`'s two commands: the accumulator columns along the
 south edge, the spectra, solution, FFT and twiddle memories in the north row, the capture register
 files as two facing pairs on the east side above the PLL keep-out (hatched, south-east), the filter
 and APB logic to the west. Grey cells are buffers and hold delay cells added by the flow; fillers
@@ -22,42 +22,43 @@ are not drawn.
 
 The RTL is at commit a69a57c, which mends two defects of the RTL before it: the solve and refit
 took 20,018 cycles at `TAPS = 4`, and a core reset could raise a false interrupt when its branch
-into the APB side arrived late. Run r35 is `make signoff THREADS=8 SIGNOFF_FLAGS=--record` from a
-clean checkout of a69a57c with an empty build folder. It is **not signed off**: timing closes
-(setup +29.2 ps, hold +5.9 ps on the flow's extraction), but sign-off's `electrical` check fails on
-16 pins over the 320 ps slew limit after the timing ECO's route (CL-13) and on `scan_in[0]`, which
-meets its first scan flop with no port buffer (CL-14). Both stand in `signoff/pending`, and both
-need buffers and a route on the routed database or a new run. The whole sign-off run ended in SIGNOFF FAIL with 25 checks passing; its `slack` check also
-fails on hold at two scan inputs (`scan_in[0]` by 18.7 ps at SS, `scan_in[2]` by 7.5 ps at FF),
-which the flow's own timing does not see (CL-14). It is recorded in
+into the APB side arrived late. Its layout is run r36: run r35's databases up to the timing ECO
+(`make signoff THREADS=8` from a clean checkout of a69a57c with an empty build folder), then, in
+the same clone pulled to ddedc10, `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, which ran the new
+post-route patch stage, the final stage, the views, the whole sign-off run and the project's own
+checks. Run r36 ends in **SIGNOFF PASS** in both modes at every corner, with 27 checks passing; the only pending row is the project's own `check-rc` (requirement 5). It is recorded in `runs/r36_patch.rst`, and run r35 in
 `runs/r35_clean_checkout.rst`.
 
-The last signed-off layout is run r34, of the RTL before a69a57c (release 1.0, below), with
-**SIGNOFF PASS** in both modes at every corner and 27 checks passing. Requirement 5 stays unmet
-after three attempts (`check-rc`, the project's own check), so `make signoff` exits with an error
-for it in every run.
+Run r35 had ended in SIGNOFF FAIL: 16 pins over the 320 ps slew limit after the ECO's route of
+every net (CL-13), `scan_in[0]` meeting its first scan flop with no port buffer, and hold misses at
+two scan inputs that the flow's timing read about 33 ps kinder than sign-off (CL-14). The patch
+stage (`make patch`, `flow/lib/patch.tcl`) works on the ECO's routed database and extraction: it
+reads the constraints after the extraction, so that each port budget counts from the register
+nearest the clock's mean arrival on the extracted tree as in sign-off; buffers every input port
+that meets logic directly; repairs slew with a 10% margin and gives the loads that the resizer
+leaves slow a buffer of their own; puts a delay cell in front of each input-port endpoint under
+15 ps of hold; and routes every net again along the ECO's global routes, new ones for the 76
+touched nets. The final stage reads the extraction before the constraints too.
 
-| Figure | Limit or aim | Run r35 (clean checkout, a69a57c) | Run r34 (clean checkout, 4ad0cd6) |
-|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**, 25 checks pass, `electrical` and `slack` fail (pending) | **SIGNOFF PASS**, 27 checks |
-| Setup at 1.0 GHz, SS, extracted | >= 0; aim +10 ps | +29.2 ps in `func` | +11.8 ps |
-| Hold, FF, extracted | >= 0; aim +5 ps | -18.7 ps at SS and -7.5 ps at FF, scan inputs only (flow: +5.9 ps) | +6.2 ps in both modes |
-| Slew, 320 ps | none over | 16 pins over, worst 384.2 ps at SS | none over, worst 271.5 ps at SS |
-| Other sign-off checks | pass | all pass, power 160.0 mW, IR 2.45% | all pass, power 159.9 mW |
-| Requirement 5, 1,000 worst endpoints within 15 ps | | 957 off, at most 156.2 ps, layer table off (pending) | 605 off, at most 100.4 ps, layers within 4.5% (pending) |
-| Requirement 6, stage margins over 95th-percentile loss | | 140 / 70 / 75 ps against 107.5 / 18.8 / 38.8 | 140 / 70 / 75 ps against 93.8 / 53.9 / 41.1 |
-| Own checks (utilization, SLVT, clock slew, reset and scan simulation) | pass | pass: 52.45% start, 57.50% final, SLVT 1.61%, 30 chains shifted | pass |
-| Stage peak memory | about 40 GB | ECO 48.9 GB, detailed route 45.6 GB (not met) | ECO 48.8 GB, detailed route 45.7 GB |
-| Time on 8 threads | | 4 h 36 min from synthesis to the end of the ECO (ECO 118 min), sign-off 77 min | 4 h 26 min to the views, sign-off 73 min |
+Requirement 5 stays unmet after three attempts (`check-rc`, the project's own check), so
+`make signoff` exits with an error for it in every run.
 
-Run r34's ECO route took back 53.8 ps of setup, more than the ECO's 50 ps margin (-3.1 ps at one
-endpoint), and about 7 ps of hold (CL-10). The final stage now repairs both without moving a wire:
-LVT to SLVT swaps on the worst setup paths (five cells, to +11.8 ps), then faster leaf buffers and
-slower cells on the hold paths (to +6.2 ps). The delay cells that the ECO puts in front of scan
-inputs left under its hold margin (CL-11) kept every such input out of the last hold misses.
+| Figure | Limit or aim | Run r36 (a69a57c, patch at ddedc10) | Run r35 (clean checkout, a69a57c) | Run r34 (clean checkout, 4ad0cd6) |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | **SIGNOFF FAIL**, 25 checks pass, `electrical` and `slack` fail | **SIGNOFF PASS**, 27 checks |
+| Setup at 1.0 GHz, SS, extracted | >= 0; aim +10 ps | +22.0 ps in `func` | +29.2 ps | +11.8 ps |
+| Hold, extracted | >= 0; aim +5 ps | +5.6 ps at FF, +5.8 at SS, +8.9 at TT, both modes | -18.7 ps at SS and -7.5 ps at FF, scan inputs only | +6.2 ps at FF, both modes |
+| Slew, 320 ps | none over | none over, worst 289.6 ps at SS | 16 pins over, worst 384.2 ps at SS | none over, worst 271.5 ps at SS |
+| Port buffers | every switching port | every port | `scan_in[0]` without | every port |
+| Other sign-off checks | pass | all pass, power 160.0 mW, IR 2.45% | all pass, power 160.0 mW, IR 2.45% | all pass, power 159.9 mW |
+| Requirement 5, 1,000 worst endpoints within 15 ps | | 964 off, at most 152.4 ps, layer table off (pending) | 957 off, at most 156.2 ps (pending) | 605 off, at most 100.4 ps (pending) |
+| Requirement 6, stage margins over 95th-percentile loss | | 140 / 70 / 75 ps against 107.5 / 18.8 / 38.8 (r35's stages) | the same | 140 / 70 / 75 ps against 93.8 / 53.9 / 41.1 |
+| Own checks (utilization, SLVT, clock slew, reset and scan simulation) | pass | pass: 52.45% start, 57.51% final, SLVT 1.60%, 30 chains shifted | pass | pass |
+| Stage peak memory | about 40 GB | patch 48.9 GB; ECO 48.9 GB, detailed route 45.6 GB (r35's; not met) | ECO 48.9 GB, detailed route 45.6 GB | ECO 48.8 GB, detailed route 45.7 GB |
+| Time on 8 threads | | r35's 4 h 36 min to the end of the ECO, then patch 97 min, final stage 6 min, views about 20 min, sign-off about 65 min | 4 h 36 min to the end of the ECO, sign-off 77 min | 4 h 26 min to the views, sign-off 73 min |
 
-The larger table gives run r34's figures, the signed-off layout of the RTL before a69a57c, except
-the throughput rows, which are measured on a69a57c. Figures on SRAM timing rest on the macros' typical-only
+The larger table gives run r36's figures, the signed-off layout of a69a57c, with the throughput rows
+measured by `make taps-throughput` on a69a57c. Figures on SRAM timing rest on the macros' typical-only
 views and are estimates.
 
 | Target (specification's requirements) | Limit | Result | Run, commit |
@@ -65,41 +66,43 @@ views and are estimates.
 | Capture pair, `cap_start` to `acc_done` | 10,000 cycles | 8,898 cycles at `TAPS` = 2, 3 and 4 | `make taps-throughput` at a69a57c |
 | Solve and refit of 64 bins, `sv_start` to `rf_done` | 20,000 cycles | 17,812 cycles at `TAPS = 3`; 15,258 at 2 and 19,854 at 4 | `make taps-throughput` at a69a57c |
 | Transmit-to-DAC latency, fixed | 8 cycles | 7 at every word | sign-off bench at a69a57c |
-| Bench runs, coverage, mutants | all pass; 90%; 26 of 30 and 14 of 20 | pass; 99.7% lines, 98.7% branches; 27 of 30 and 16 of 20 | r34 sign-off |
+| Bench runs, coverage, mutants | all pass; 90%; 26 of 30 and 14 of 20 | pass; 99.6% lines, 98.7% branches; 27 of 30 and 17 of 20 | r36 sign-off |
 | Gate-level bench on the synthesized and final netlists, equivalence, LVS | pass | pass (LVS traces the GDS metal to the cells' pins, since the kit has no LVS deck; antenna is not judged, since the kit has no antenna rules) | r34 sign-off |
-| Setup at 1.0 GHz, SS, extracted | >= 0 | +11.8 ps in `func` (`shift` at 100 MHz: +5.36 ns) | r34 sign-off, 4ad0cd6 |
-| Hold, FF, extracted | >= 0 | +6.2 ps in both modes (+11.2 at TT and SS), SRAM inputs held to 55 ps | r34 sign-off |
-| Slew, 320 ps; capacitance | none over | none over, worst 271.5 ps at SS; capacitance at most 15.43 fF against 23.04 | r34 sign-off |
-| Clock slew at TT, 60 ps, register clock pins | none over | 53.5 ps, on a leaf shared with an SRAM clock pin (CK-3) | r34 sign-off, own clock report |
-| Port skew at port registers, 50 ps for `clk` and `obs_clk` | none over | `clk` 21.9 ps at SS, 21.6 at TT, 21.8 at FF; `obs_clk` at most 12.1 ps | r34 sign-off |
-| Static IR drop per rail | 2.5% | VDD 2.44%, VSS 2.33% (DR-9, FP-9, FP-13) | r34 sign-off |
-| DRC (kit deck) and routing rules | none | none | r34 sign-off |
-| Power on the bench's workload | | 159.9 mW, 19.1 mW of it in the clock network | r34 sign-off |
-| Instances | about 50,000 | 110,868 cells synthesized (14,236 um2), 129,671 after the timing ECO | r34 |
-| Die area (locked goal since the RTL freeze) | 63,700 to 65,000 um2 | 64,350.9 um2 | r34 sign-off |
-| Starting utilization, cells and macros over the core less the keep-out | 52% | 52.40%, core 305.21 x 203.58 um (1.5:1); 57.39% final | r34, `make check-utilization` |
-| SLVT share | 25% of cells | 1.75% of cells | r34, `make check-vt` |
-| Keep-out 1/5 x 1/3, south-east, no rows and no M1-M7 | | no rows, instances or M1-M7 shapes | `make check-floorplan` in CI; r34 `check-lef` |
-| Scan chains, one domain each, at most 600 flops | | 16,467 flops in 30 chains, longest 582; all 30 shifted in the routed netlist (646 shift clocks) | r34 |
-| Requirement 5: per-layer capacitance within 5%, slack of 1,000 worst endpoints within 15 ps | | with the flow's fit from layer totals of r15: capacitance within 4.5%, **605 endpoints off by more than 15 ps**, at most 100.4 ps. Best attempt, a fit over the worst paths of r21 judged on r22b: within 2.4%, **288 off**, at most 64.7 ps, not used by the flow (FP-18) | r34 `make check-rc`; records r23 to r26 |
-| Requirement 6: stage margins cover the 95th-percentile loss | | placement 140 ps against 93.8, clock tree 70 against 53.9, global route 75 against 41.1 | r34, `make check-margins` |
-| Own checks on the final layout: utilization, SLVT, clock slew, reset and scan simulation | pass | pass | r34 |
+| Setup at 1.0 GHz, SS, extracted | >= 0 | +22.0 ps in `func` (`shift` at 100 MHz: +5.36 ns) | r36 sign-off, a69a57c |
+| Hold, FF, extracted | >= 0 | +5.6 ps in both modes (+8.9 at TT, +5.8 at SS), SRAM inputs held to 55 ps | r36 sign-off |
+| Slew, 320 ps; capacitance; port buffers | none over; every port | none over, worst 289.6 ps at SS; capacitance at most 15.73 fF against 23.04; every switching port has a buffer | r36 sign-off |
+| Clock slew at TT, 60 ps, register clock pins | none over | 54.1 ps (CK-3) | r36 sign-off, own clock report |
+| Port skew at port registers, 50 ps for `clk` and `obs_clk` | none over | `clk` 31.9 ps at SS and TT, 31.6 at FF; `obs_clk` at most 14.8 ps | r36 sign-off |
+| Static IR drop per rail | 2.5% | VDD 2.45%, VSS 2.33% (DR-9, FP-9, FP-13) | r36 sign-off |
+| DRC (kit deck) and routing rules | none | none | r36 sign-off |
+| Power on the bench's workload | | 160.0 mW, 19.1 mW of it in the clock network | r36 sign-off |
+| Instances | about 50,000 | 111,241 cells synthesized (14,264 um2), 130,448 after the post-route patch | r35 synthesis, r36 |
+| Die area (locked goal since the RTL freeze) | 63,700 to 65,000 um2 | 64,350.9 um2 | r36 sign-off |
+| Starting utilization, cells and macros over the core less the keep-out | 52% | 52.45%, core 305.21 x 203.58 um (1.5:1); 57.51% final | r36, `make check-utilization` |
+| SLVT share | 25% of cells | 1.60% of cells | r36, `make check-vt` |
+| Keep-out 1/5 x 1/3, south-east, no rows and no M1-M7 | | no rows, instances or M1-M7 shapes | `make check-floorplan` in CI; r36 `check-lef` |
+| Scan chains, one domain each, at most 600 flops | | 16,487 flops in 30 chains, longest 583; all 30 shifted in the routed netlist (647 shift clocks) | r36 |
+| Requirement 5: per-layer capacitance within 5%, slack of 1,000 worst endpoints within 15 ps | | with the flow's fit from layer totals of r15: **964 endpoints off by more than 15 ps**, at most 152.4 ps, and a layer table that does not add up to the whole estimate (pending, not followed). In run r34: capacitance within 4.5%, 605 off, at most 100.4 ps. Best attempt, a fit over the worst paths of r21 judged on r22b: within 2.4%, **288 off**, at most 64.7 ps, not used by the flow (FP-18) | r36 `make check-rc`; records r23 to r26 |
+| Requirement 6: stage margins cover the 95th-percentile loss | | placement 140 ps against 107.5, clock tree 70 against 18.8, global route 75 against 38.8 | r35's stages, `make check-margins` in r36 |
+| Own checks on the final layout: utilization, SLVT, clock slew, reset and scan simulation | pass | pass | r36 |
 
-The bench, coverage and mutant figures are from the whole sign-off run of r34 on the frozen RTL
-(25f805f); the flow figures from the runs named, recorded in `runs/` (`runs/r34_clean_checkout.rst`).
-Run r31 (`runs/r31_eco_margins.rst`) was the last signed-off run before r34, in the build folder of
-run r30; its figures are kept in its record.
+The bench, coverage and mutant figures are from the whole sign-off run of r36 on a69a57c; the flow
+figures from the runs named, recorded in `runs/` (`runs/r36_patch.rst`, `runs/r35_clean_checkout.rst`).
+Run r34 (`runs/r34_clean_checkout.rst`) is the signed-off layout of release 1.0, the RTL before
+a69a57c.
 
 ## Release 1.0
 
 Release 1.0 is commit 4ad0cd6, with the RTL before a69a57c. That RTL misses the 20,000-cycle solve
 and refit at `TAPS = 4` (20,022 cycles in `make taps-throughput-fault`) and can raise a false
-interrupt at a core reset (`make unit-apb_reset_order-fault`). No release holds a69a57c yet, since
-its layout is not signed off.
-Release 1.0 is commit 4ad0cd6. It holds the frozen RTL (25f805f), the testbench and models, the
+interrupt at a core reset (`make unit-apb_reset_order-fault`). Run r36 signs off the layout of
+a69a57c with the flow at ddedc10, but no release has been cut from it, and `signoff run --release`
+was not run on it.
+
+Release 1.0 holds the frozen RTL (25f805f), the testbench and models, the
 constraints of both modes, the flow library and this block's flow files, the sign-off
 configuration, the view targets and the documents. `make signoff` from a clean checkout of it
-gives the figures above (run r34). The commits after it add only run records and documents: the
+gave run r34's figures (`runs/r34_clean_checkout.rst`). The commits after it add only run records and documents: the
 run record, `runs/runs.csv`, `runs/signoff.csv`, the layout picture, the generated port-timing and
 scan-chain tables of the integration notes, the design review and this README.
 
@@ -173,6 +176,10 @@ Closed:
   the stacked memories (FP-8); the block-wide tie nets are gone (FP-12); clock slew at register
   clock pins at TT passes (30.4 ps in r21, 53.4 ps in r22 with the SRAM joins) since the tree is
   built without obstruction handling.
+- The layout of a69a57c is signed off (run r36, SIGNOFF PASS, 27 checks): the post-route patch
+  stage (`make patch`) buffers `scan_in[0]`, gives the slow loads that the ECO's route left a
+  buffer of their own, and holds every input path by at least its margin, after reading the
+  extraction before the constraints so that its port budgets match sign-off's (CL-13, CL-14).
 - Timing and IR drop pass at sign-off, with the closure aims met: setup +11.8 ps at SS in `func`
   and hold +6.2 ps at FF in both modes in run r34, after the timing ECO and the final stage's
   setup and hold repair by threshold-voltage swaps (FP-11, FP-15, FP-23, CL-10, CL-11); VDD 2.44%
@@ -198,10 +205,14 @@ Closed:
 
 Open:
 
-- Run r35, the layout of a69a57c, is not signed off: 16 pins over the slew limit after the ECO's
-  route (CL-13) and no port buffer on `scan_in[0]` (CL-14), both in `signoff/pending`. A slew and
-  port-buffer repair with a route of the touched nets on r35's routed database, or a new run with
-  a buffer at each scan input, is the next step, followed by a whole sign-off run.
+- The post-route patch stage repeats two procedures of the timing ECO, and the stages up to the
+  ECO still read the constraints before any extraction, so the ECO judges input paths on a
+  reference register about 33 ps off sign-off's; the patch stage judges them again (CL-15). The
+  scan stage still stitches each chain to its scan input without a buffer; the patch stage adds
+  it after routing (CL-14).
+- The patch stage routes every net again (97 minutes, 48.9 GB in run r36), since a route among kept
+  wires stopped on an untouched net (CL-2). Run r36 is built on run r35's databases up to the ECO;
+  a clean run through the patch stage from placement has not been made.
 - At `TAPS = 4` the solve and refit leave 146 cycles of the 20,000 (RT-12), and no accuracy is
   stated for `TAPS` = 2 and 4 (RT-13).
 - The ECO routes every net again, which takes back setup and hold (run r34: 53.8 ps and about
@@ -254,7 +265,7 @@ KLayout with its Python module, Yosys, Verilator, Icarus Verilog, Python 3 with 
 ```
 make test          # what CI runs: sign-off bench with coverage and mutants, reference tests, unit benches, solve and refit time at each TAPS, flow through placement and its checks
 make model-vectors # regenerate the bench's expected results (after an RTL timing change)
-make gds           # synthesis through detailed route, the timing ECO, final database and GDS into build/flow
+make gds           # synthesis through detailed route, the timing ECO, the post-route patch, final database and GDS into build/flow
 make views         # hand-off views into build/views, then check-lef on the abstract
 make signoff       # everything above, the whole sign-off run and the project's own checks
 make rc-fit        # fit the parasitic estimate to the last run's extraction (commit the result)
@@ -268,8 +279,8 @@ peak memory to `build/flow/logs/resources.txt`.
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
 
-`make test` from a clean clone with an empty HOME (`.ci/run`) passed at commit 92ff2c1 in 28:52,
-beside the views and sign-off run of r35 (so not on an idle machine), and at release 1.0 (4ad0cd6)
+`make test` from a clean clone with an empty HOME (`.ci/run`) passed at commit ddedc10 in 29:25,
+beside the views and sign-off run of r36, and at 92ff2c1 in 28:52 beside those of r35 (so neither on an idle machine), and at release 1.0 (4ad0cd6)
 in 27:01 on an otherwise idle machine, as it did at commit 5707095 in 28:38 and at 358f5b2 in 32:54,
 with its parts side by side (`make test -j 9`, flow on 8 threads, sign-off bench on 4 jobs). The
 later commits change only records and documents. CI aims at 20 minutes;
