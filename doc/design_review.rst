@@ -1026,8 +1026,7 @@ with the flow's own scripts (record r22c) and by the views and RC work of the sa
      - Hold after the ECO is repaired without moving a wire (CL-3). Stopped before the machine ran
        out of memory. The post-route patch stage (CL-13, CL-14) pays for the whole route: it keeps
        the global routes of untouched nets and routes every net again in detail.
-     - record r22c; the first trial of the patch stage on run r35's ECO database (this session's
-       ``patch.log``, not kept)
+     - record r22c; run r36's record, Trials (the second trial's log was not kept)
      - open (tool)
    * - CL-3
      - After run r22's ECO, seven endpoints hold by less than 5 ps at FF: two SRAM inputs
