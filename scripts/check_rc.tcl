@@ -72,9 +72,22 @@ foreach pin [sta::endpoints] {
 set worst [lrange [lsort -real -index 1 $ranked] 0 999]
 
 # ESTIMATED TIMING
-# The estimate that the flow makes after global routing, from the routed database's own guides.
+# The estimate that the flow makes after global routing, from the routed database's own guides. It
+# warns of each pin that lies off its net's guides (EST-0026), and its wire then falls short of the
+# routed wire: run r36's guides missed the pins of 48,636 cells that the timing ECO had turned after
+# its global route, and its estimate came out 22% under the extraction (CL-16). So any such pin fails
+# the check, since the estimate then does not stand for the routes that the router followed.
+utl::redirectStringBegin
 estimate_parasitics -global_routing
+set messages [utl::redirectStringEnd]
+set missing [regexp -all {EST-0026} $messages]
+if {$missing} {
+    puts [join [lrange [split $messages \n] 0 4] \n]
+}
 set estimate_total [wire_capacitance]
+verdict estimate:pins [expr {$missing == 0}] [expr {$missing ? \
+    "$missing warnings EST-0026, each a pin off its net's global route (the log stops after 1,000)" : \
+    "every pin on its net's global route"}]
 set rows {}
 foreach entry $worst {
     lassign $entry pin extracted_slack
@@ -144,8 +157,12 @@ puts [format "%-6s %12.1f %12.1f %8.1f" total $layer_total $layer_sum [expr {100
 foreach result $results {
     verdict {*}$result
 }
-verdict capacitance:sum [expr {abs($estimate_total - $layer_sum) <= 0.001 * $estimate_total}] \
-    [format "%.1f fF in the whole estimate, %.1f fF in its layers" $estimate_total $layer_sum]
+# The layers' estimates must add up to the whole estimate within the 0.5% allowed between the
+# extraction's layer table and its SPEF; where they don't, a part of the estimate sits on no layer
+# and the split by layer cannot judge it (run r36: 5.5% apart).
+verdict capacitance:sum [expr {abs($estimate_total - $layer_sum) <= 0.005 * $estimate_total}] \
+    [format "%.1f fF in the whole estimate, %.1f fF in its layers, %.2f%% apart" $estimate_total $layer_sum \
+        [expr {100.0 * ($layer_sum - $estimate_total) / $estimate_total}]]
 
 puts "check_rc: $failures failed"
 exit [expr {$failures ? 1 : 0}]

@@ -147,11 +147,11 @@ ECO_SPEF     = $(FLOW_DIR)/route/eco_after.spef
 $(ECO_SPEF): $(ECO_DB)
 
 # POST-ROUTE PATCH
-# Port buffers, slew repair and hold at port paths on the ECO's extraction, new global routes for the
-# touched nets, and a detailed route of every net. It takes as many threads and as much memory as the
+# Port buffers, slew repair and hold at port paths on the ECO's extraction, a new global route of
+# every net, and a detailed route of every net. It takes as many threads and as much memory as the
 # detailed route.
 PATCH_INPUTS = $(ECO_DB) $(ECO_SPEF) $(SDC_FILES) constraints/interfaces.sdc flow/lib/open.tcl $(RC_FIT_INPUT) \
-    flow/lib/patch.tcl flow/lib/report.tcl flow/lib/vt_swap.tcl $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/patch.tcl
+    flow/lib/patch.tcl flow/lib/reroute.tcl flow/lib/report.tcl flow/lib/vt_swap.tcl $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/patch.tcl
 $(STAMPS)/patch.hash: $(PATCH_INPUTS) FORCE
 	$(call stamp,$(PATCH_INPUTS),MAX_FANOUT=$(MAX_FANOUT) ROUTE_THREADS=$(ROUTE_THREADS))
 

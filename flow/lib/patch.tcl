@@ -11,10 +11,11 @@
 #  - slew, capacitance and fanout are repaired on the extracted wires, and the loads that the repair
 #    leaves slow get a buffer of their own;
 #  - endpoints of input ports that hold by less than a margin get delay cells in front of them;
-# then the nets of new, resized or moved cells get new global routes, the others keep theirs, and
-# every net is routed again in detail along its global route.
+# Every net gets a new global route first, and the nets of new, resized or moved cells new ones again
+# after the changes; then every net is routed again in detail along its global route.
 source flow/lib/open.tcl
 source flow/lib/report.tcl
+source flow/lib/reroute.tcl
 set block_dir $::env(BLOCK_DIR)
 set ::clock_tree_built 1
 
@@ -25,6 +26,10 @@ source $block_dir/route.tcl
 source $block_dir/patch.tcl
 source flow/lib/vt_swap.tcl
 
+# The ECO's guides are not taken over: its legalisation turned cells that its global routes did not
+# follow (CL-16).
+start_reroute patch
+
 # Nets that this stage changes are estimated from placement; every other net keeps the extraction.
 estimate_parasitics -placement
 foreach corner $::flow_corners {
@@ -32,20 +37,6 @@ foreach corner $::flow_corners {
 }
 read_constraints
 set_propagated_clock [all_clocks]
-
-# Destroys the wires of the given nets, special nets aside, and returns how many had wires.
-proc clear_wires {nets} {
-    set cleared 0
-    foreach net $nets {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr cleared
-        }
-    }
-    return $cleared
-}
 
 # A point inside the core nearest the given point, in microns.
 proc core_point {x y} {
@@ -198,14 +189,9 @@ proc buffer_slow_loads {limit_ps margin_pct cell file} {
 report_stage patch_before $::env(UNITS)
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $::env(OUT_DIR)/patch_before_electrical.rpt
 
-# Each instance's master, place and orientation before the patch.
-set before [dict create]
-foreach inst [[block] getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-# The global router takes its routes of the kept nets from the database's guides and records every
-# net that the patch changes.
+# Each instance's master, place and orientation before the patch. From here the global router
+# records every net that the patch changes.
+set before [placement_record]
 global_route -start_incremental
 
 set added [buffer_bare_ports $patch_port_buffer_cell $::env(OUT_DIR)/patch_port_buffers.rpt]
@@ -221,34 +207,12 @@ set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 
 # LEGALISATION
 # Cells that the patch left alone are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement -max_displacement {100 20}
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+lassign [legalise_changes $before {100 20}] restored moved
+puts "patch: $restored locked cells turned back to their orientation, $moved locked cells moved by the placer"
 
-# The nets of every added, resized or moved instance lose their wires.
-set touched_insts {}
-set touched_nets [dict create]
-foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    lappend touched_insts $name
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched_nets [$net getName] $net
-    }
-}
+# The nets of every added, resized or moved instance.
+set touched_insts [changed_instances $before]
+set touched_nets [nets_of_instances $touched_insts]
 set cleared [clear_wires [dict values $touched_nets]]
 set out [open $::env(OUT_DIR)/patch_touched.rpt w]
 puts $out "# Instances added, resized or moved by the patch, and the nets routed again."
@@ -261,14 +225,14 @@ if {[llength $touched_insts] > $patch_max_instances} {
 }
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(OUT_DIR)/congestion_patch.rpt
 global_connect
+check_global_routes patch
 
 # DETAILED ROUTE
 # This OpenROAD's router has no route among kept wires (CL-2): its first pass works every region and
 # rips up what it meets. Run on r35's ECO database with only the touched nets cleared, it held 42 GB
 # at a fifth of that pass and then stopped on an untouched net, whose flop's scan enable pin it found
-# without an access point (DRT-1231). So, as in the timing ECO, every net loses its wires and is routed
-# again along its guides. The guides of untouched nets are the ECO's, so their wires come back much as
-# the ECO left them.
+# without an access point (DRT-1231). So, as in the timing ECO, every net is routed again along its
+# global route (every net lost its wires before the new global route; this clears any that came back).
 puts "patch: wires of [clear_wires [[block] getNets]] further nets cleared; every net is routed again along its guides"
 detailed_route -output_drc $::env(OUT_DIR)/patch_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 save_stage patch

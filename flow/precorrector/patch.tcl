@@ -19,6 +19,6 @@ set patch_port_hold_margin 15
 set patch_port_hold_setup_floor 150
 set patch_port_hold_cell HB1xp67_ASAP7_75t_L
 set patch_port_hold_rounds 3
-# The patch keeps the global routes of the nets it leaves alone and serves a few dozen changes: past
-# this many touched instances the stage stops and the timing ECO's margins want another look.
+# The patch serves a few dozen changes: past this many touched instances the stage stops and the
+# timing ECO's margins want another look.
 set patch_max_instances 2000
