@@ -27,7 +27,7 @@ proc clear_wires {nets} {
 # Clears every net's wires and routes every net globally afresh, so that each route meets its pins
 # where the cells stand now. The guides of a routed database are not enough: built from them, a tree
 # can miss pins, and a repair then stops (RSZ-0074, run r19), and guides that the incremental mode
-# left behind a change that it did not see miss the moved pins altogether (CL-16). The global route
+# left behind a change that it did not see miss the moved pins (CL-16). The global route
 # takes about a minute and a half on this block. It may end with a few gcells over capacity, which
 # the detailed route judges. No congestion report is named here: when one was (run r17e), the
 # incremental updates during repair wrote a report under a stray name into the working folder.
@@ -46,12 +46,14 @@ proc placement_record {} {
 }
 
 # Legalises the cells that the stage added or resized, with every other placed cell locked, so that
-# only those move. This OpenROAD's detailed placer also turns locked cells to their row's own
-# orientation: in run r35's timing ECO it turned back 48,636 of the cells that the mirroring
-# optimisation had flipped, which the global router's incremental mode does not see, so their nets
-# kept global routes that miss the moved pins (CL-16). Each locked cell that stays on its site
-# therefore gets its recorded orientation back. Returns how many cells were turned back and how many
-# locked cells the placer moved all the same (2,062 in run r35's ECO, by up to 3.3 um).
+# only those move. This OpenROAD's hold repair (repair_timing -hold) legalises every cell itself as it
+# works, and turns each cell that the mirroring optimisation had flipped back to its row's own
+# orientation on the same site: 47,051 cells in a probe of run r35's timing ECO (48,636 in the ECO
+# itself). The global router's incremental mode does not see a turned cell, so their nets kept global
+# routes that miss the moved pins (CL-16). Each locked cell that the placer left on its site therefore
+# gets its recorded orientation back, on its recorded site (setOrient alone keeps the cell's origin and
+# shifts it by its width). Returns how many cells were turned back and how many locked cells the
+# placer moved all the same.
 proc legalise_changes {record max_displacement} {
     set locked {}
     foreach inst [[block] getInsts] {
@@ -71,6 +73,7 @@ proc legalise_changes {record max_displacement} {
             incr moved
         } elseif {[$inst getOrient] ne $orient} {
             $inst setOrient $orient
+            $inst setLocation {*}$location
             incr restored
         }
     }
