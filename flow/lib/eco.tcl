@@ -6,6 +6,7 @@
 source flow/lib/open.tcl
 source flow/lib/report.tcl
 source flow/lib/port_skew.tcl
+source flow/lib/reroute.tcl
 set block_dir $::env(BLOCK_DIR)
 set ::clock_tree_built 1
 load_stage $::env(IN_ODB)
@@ -21,20 +22,6 @@ proc read_extraction {name} {
     foreach corner $::flow_corners {
         read_spef -corner $corner $::env(OUT_DIR)/$name.spef
     }
-}
-
-# Destroys the wires of the given nets, special nets aside, and returns how many had wires.
-proc clear_wires {nets} {
-    set cleared 0
-    foreach net $nets {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr cleared
-        }
-    }
-    return $cleared
 }
 
 # HOLD DELAY CELLS AT SCAN INPUTS
@@ -88,10 +75,7 @@ read_extraction eco_before
 report_stage eco_before $::env(UNITS)
 
 # Each instance's master, place and orientation before repair.
-set before [dict create]
-foreach inst [[block] getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+set before [placement_record]
 
 # PORT REGISTERS
 # Registers on port paths clocked too early for the port budgets get a delay on their clock pin
@@ -104,19 +88,13 @@ set delayed [balance_port_registers $port_skew_static $port_skew_target $port_sk
 puts "eco: $delayed buffers delay the clock of early port registers"
 
 # REPAIR
-# Repair needs global routes of every net, which a routed database holds only in part: built from its
-# guides, a tree can miss pins and stop repair (RSZ-0074), and without any the router's callbacks
-# crash on the first resized cell. So the global router is started afresh, the incremental route
+# Repair needs global routes of every net, and without any the router's callbacks crash on the first
+# resized cell. So every net loses its wires and gets a new global route, the incremental route
 # records the changes, and the extraction is read again over the estimates. The router routes only
-# nets without wires, and a routed net whose guides reach only some of its pins also stops repair
-# (RSZ-0074, run r19's second ECO), so every net loses its wires first and gets a new
-# global route. The detailed route below routes every net again along these routes in any case.
-puts "eco: wires of [clear_wires [[block] getNets]] nets cleared before the global route"
-# It may end with a few gcells over capacity, which the detailed route judges, as below.
-# This start names no congestion report. When it did (run r17e), the incremental updates during repair
-# wrote a report under a stray name into the working folder, as if the router kept the name's
-# address after the command returned.
-global_route -congestion_iterations 50 -allow_congestion
+# nets without wires, and a routed net whose guides reach only some of its pins stops repair
+# (RSZ-0074, run r19's second ECO). The detailed route below routes every net again along these
+# routes in any case.
+start_reroute eco
 global_route -start_incremental
 estimate_parasitics -global_routing
 
@@ -145,44 +123,24 @@ if {[info exists eco_scan_hold_cell]} {
 set_dont_use [get_lib_cells */HB*_ASAP7_75t_L]
 
 # LEGALISATION
-# Cells that repair left alone are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-# New cells may move up to 100 um across and 20 um up or down: within 50 and 10 um, 23 of 385 hold
-# buffers at the memories' pins found no free site (DPL-0036, run r18's first ECO).
-detailed_placement -max_displacement {100 20}
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+# Cells that repair left alone are locked, so that only new and resized cells move, and keep their
+# orientation (CL-16). New cells may move up to 100 um across and 20 um up or down: within 50 and
+# 10 um, 23 of 385 hold buffers at the memories' pins found no free site (DPL-0036, run r18's first
+# ECO).
+lassign [legalise_changes $before {100 20}] restored moved
+puts "eco: $restored locked cells turned back to their orientation, $moved locked cells moved by the placer"
 
 # The nets of every added, resized or moved instance, counted and cleared first.
-set touched_insts 0
-set touched_nets [dict create]
-foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-    incr touched_insts
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched_nets [$net getName] $net
-    }
-}
+set touched_insts [changed_instances $before]
+set touched_nets [nets_of_instances $touched_insts]
 set cleared [clear_wires [dict values $touched_nets]]
-puts "eco: $touched_insts instances added, resized or moved; [dict size $touched_nets] nets, $cleared of them had wires"
+puts "eco: [llength $touched_insts] instances added, resized or moved; [dict size $touched_nets] nets, $cleared of them had wires"
 # The touched nets' new global routes may leave a few gcells over capacity near the memories' pins,
 # where the hold buffers crowd (GRT-0116 in run r18's second ECO, 232 hold buffers). The detailed
 # route below routes every net again and reports any violation that remains.
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(OUT_DIR)/congestion_eco.rpt
 global_connect
+check_global_routes eco
 
 # DETAILED ROUTE
 # The detailed router takes the nets that have guides and no wires, and this OpenROAD's router does

@@ -131,7 +131,7 @@ $(ROUTE_DB): $(STAMPS)/route.hash
 # Repair on the extracted routed database, then detailed routing again along the global routes. It
 # takes as many threads and as much memory as the detailed route.
 ECO_INPUTS = $(ROUTE_DB) $(SDC_FILES) constraints/interfaces.sdc flow/lib/open.tcl $(RC_FIT_INPUT) flow/lib/eco.tcl \
-    flow/lib/report.tcl flow/lib/port_skew.tcl $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/eco.tcl
+    flow/lib/reroute.tcl flow/lib/report.tcl flow/lib/port_skew.tcl $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/eco.tcl
 $(STAMPS)/eco.hash: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS),MAX_FANOUT=$(MAX_FANOUT) ROUTE_THREADS=$(ROUTE_THREADS))
 
