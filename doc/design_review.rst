@@ -1024,8 +1024,8 @@ with the flow's own scripts (record r22c) and by the views and RC work of the sa
        on an untouched net (DRT-1231, no access point on a flop's scan enable pin).
      - minor
      - Hold after the ECO is repaired without moving a wire (CL-3). Stopped before the machine ran
-       out of memory. The post-route patch stage (CL-13, CL-14) pays for the whole route: it keeps
-       the global routes of untouched nets and routes every net again in detail.
+       out of memory. The post-route patch stage (CL-13, CL-14) pays for the whole route: it gives
+       every net a new global route (CL-16) and routes every net again in detail.
      - record r22c; run r36's record, Trials (the second trial's log was not kept)
      - open (tool)
    * - CL-3
@@ -1251,7 +1251,8 @@ with the flow's own scripts (record r22c) and by the views and RC work of the sa
        reference register chosen on estimated clock wires, about 33 ps kind to input hold in run
        r35. The patch stage judges them again on the extraction, so the layout is not affected,
        but the ECO does repair work that the patch stage then redoes. ``flow/lib/patch.tcl`` also
-       repeats the ECO's legalisation and wire clearing (``clear_wires``) rather than sharing them.
+       repeated the ECO's legalisation and wire clearing (``clear_wires``) rather than sharing
+       them; since commit 8604e78 both stages take them from ``flow/lib/reroute.tcl`` (CL-16).
      - minor
      - Not changed in this release: a change to ``flow/lib/eco.tcl`` runs the ECO again (about two
        hours), and run r36 is built on run r35's ECO database. The ECO should read its extraction
@@ -1259,6 +1260,41 @@ with the flow's own scripts (record r22c) and by the views and RC work of the sa
        next run from placement.
      - timing probe of run r35's final database; ``duplicates`` on commit a4db90f
      - open
+   * - CL-16
+     - Requirement 5's check read the estimate of run r35's and r36's final databases about 22%
+       under their extraction (r36: 122,508.7 fF against 157,133.5 fF), every layer 12.7 to 33.8%
+       under, the layers' estimates 5.5% short of the whole, and 964 of the 1,000 worst endpoints
+       more than 15 ps apart (at most 152.4 ps), where run r34 of the same flow had every layer
+       within 4.5%. The estimate from the database's guides warned of at least 1,000 pins without
+       a route (EST-0026), each on a cell that the timing ECO had turned: r35's ECO database holds
+       48,636 cells on their site in another orientation than the routed database it started
+       from (``MY`` to ``R0``, ``R180`` to ``MX``), so their pins moved by up to a cell's width.
+       A probe of the ECO on r35's routed database counted the cells turned after each step: none
+       after the slew and setup repairs, 47,051 after the hold repair, which legalises every cell
+       itself (122,447) and turns each one that the mirroring optimisation had flipped back to its
+       row's orientation. The global router's incremental mode does not see a turned cell, so the
+       nets of those cells kept global routes that miss the moved pins. The detailed router
+       reaches a pin off its guides without a word, so only the estimate showed it, and the patch
+       stage took the ECO's guides over into the final database.
+     - major
+     - Commit db87b15: ``flow/lib/reroute.tcl`` holds the procedures of routing a changed database
+       again. The patch stage gives every net a new global route before its changes (73 s on
+       r36's placement) instead of taking the ECO's guides over, turns each locked cell back to
+       its recorded orientation after legalisation, and stops if any pin lies off its net's
+       global route; ``check-rc`` fails on any warning EST-0026 and on layer estimates more than
+       0.5% from the whole. On r36's final placement a new global route gives every layer within
+       4.1% of the extraction and the layers equal to the whole. The first restore (db87b15) set
+       the orientation alone, which keeps a cell's origin and shifts it by its width: in the ECO
+       probe that left 23,941 overlaps (DPL-0033); commit 60c0063 puts each cell back on its
+       recorded site as well; the second probe turned back 47,038 cells with a clean placement
+       check, found 3,227 instances changed (r35's ECO: 50,265) and no pin off its global route.
+       Commit 8604e78 uses the same procedures in the timing ECO; no whole ECO has run with it.
+     - ``check-rc`` at db87b15 on r36's final database (``estimate:pins`` and ``capacitance:sum``
+       fail); the probe of a new global route on the same database; the ECO probes on r35's
+       routed database; run r37 (``runs/r37_guides.rst``)
+     - fixed in the patch stage (run r37: no pin off its global route, every layer within 3.4%,
+       the layers equal to the whole; its sign-off failed on one M3 corner spacing, so run r36
+       stays the signed-off layout); the ECO's part is not yet run
 
 Review of the overlapped refit and the event-toggle clear
 ---------------------------------------------------------

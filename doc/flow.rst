@@ -91,6 +91,16 @@ The extraction that the sign-off run and the RC checks read (``final/DESIGN_ss.s
 floorplan check with its fault target, and ``make signoff`` builds everything and fails unless the
 sign-off command ends in SIGNOFF PASS and the project's own checks pass.
 
+The timing ECO and the post-route patch change a routed database and route it again with the
+procedures of ``flow/lib/reroute.tcl``: every net loses its wires and gets a new global route
+(``start_reroute``), the changes are made with the global router's incremental mode on, the new and
+resized cells are legalised with every other cell locked and turned back to its recorded
+orientation (``legalise_changes``), the incremental mode gives the changed nets new global routes,
+the stage stops if any pin lies off its net's global route (``check_global_routes``), and every net
+is routed again in detail. The guides that a routed database keeps are the routes that its later
+estimates start from, requirement 5's among them: the detailed router reaches a pin off its guides
+without a word, so only the estimate's warning EST-0026 shows such guides (CL-16).
+
 Block files
 -----------
 
@@ -259,9 +269,12 @@ With ``RC_FIT_METHOD=paths`` it goes on to fit them by least squares over the se
 1,000 worst endpoints (about 10 minutes), each capacitance within 2% of its totals figure and each
 resistance within a quarter and four times its start. That fit agrees better with requirement 5
 but distorts the clock tree's estimate, so this block does not use it.
-``make check-rc`` then compares the fitted estimate with the extraction (total wire capacitance
-per layer within 5%, setup slack of the 1,000 worst endpoints within 15 ps), and ``make rc-split``
-splits the slack differences into clock, wire capacitance, wire and via resistance by net fanout.
+``make check-rc`` then compares the fitted estimate from the final database's guides with the
+extraction (total wire capacitance per layer within 5%, setup slack of the 1,000 worst endpoints
+within 15 ps); it also fails when a pin lies off its net's guides (EST-0026) or the layers' estimates
+add up to more than 0.5% off the whole, since the split by layer then cannot judge the estimate.
+``make rc-split`` splits the slack differences into clock, wire capacitance, wire and via
+resistance by net fanout.
 Judge a fit on a run other than the one it came from.
 The fit is committed and every stage from the floorplan on runs again with it.
 

@@ -5,9 +5,12 @@ The SoC holds eight copies of ``precorrector``, one per interleaved DAC.
 Each copy is a flat hard block with its own three clocks, three resets and an APB4 slave port.
 These notes give what the chip has to provide around it.
 Ports, registers and their behaviour are specified in the interface document.
-Each figure names the run that made it. Run r34 is the signed-off run of the frozen RTL and of
-release 1.0: ``make signoff`` from a clean checkout with an empty build folder, every stage from
-synthesis to the views and the whole sign-off run.
+Each figure names the run that made it. Run r36 is the signed-off layout of the current RTL
+(a69a57c): run r35's databases from synthesis to the timing ECO, made by ``make signoff`` from a
+clean checkout with an empty build folder, then the post-route patch, the final stage, the views
+and the whole sign-off run. The insertion-delay table, the power split, the port-timing table and
+the scan-chain table still give the figures of run r34, the signed-off layout of release 1.0 and of
+the RTL before a69a57c, since run r36's build folder was not kept.
 
 Clocks
 ------
@@ -178,13 +181,13 @@ Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF.
 The clock uncertainty is 30 ps of setup for ``clk`` and ``obs_clk``, 120 ps for ``pclk`` and
 300 ps in ``shift``, and 8 ps of hold for every clock, with 5% on-chip variation (10% on the
 macros).
-The registers on port paths are clocked within 50 ps of their clock's mean arrival (run r34:
-21.9 ps for ``clk`` and 12.1 ps for ``obs_clk`` at SS).
+The registers on port paths are clocked within 50 ps of their clock's mean arrival (run r36:
+31.9 ps for ``clk`` at SS and TT, at most 14.8 ps for ``obs_clk``).
 
-The block meets these budgets in both modes (run r34, extracted parasitics).
-The worst setup slack is +11.8 ps at SS in ``func``, and the worst hold slack is +6.2 ps at FF in
-both modes (+11.2 ps at TT and at SS).
-The block's hold margin is therefore 6.2 ps at FF.
+The block meets these budgets in both modes (run r36, extracted parasitics).
+The worst setup slack is +22.0 ps at SS in ``func``, and the worst hold slack is +5.6 ps at FF in
+both modes (+8.9 ps at TT, +5.8 ps at SS).
+The block's hold margin is therefore 5.6 ps at FF.
 The flow's final stage aims at 5 ps of hold at FF and 10 ps of setup at SS, and repairs both
 without moving a wire, by threshold-voltage swaps (design review CL-10).
 The worst hold endpoint is an accumulator memory's address input,
@@ -260,8 +263,8 @@ SRAMs, which the sign-off configuration adds because the IR-drop target takes ea
 The activity comes from a simulation without cell delays, so glitch power is left out.
 Power in ``shift`` was not measured, since no workload runs the scan chains.
 
-Static IR drop is signed off at 2.5% per rail at this power, and run r34 reads 2.44% on VDD and
-2.33% on VSS.
+Static IR drop is signed off at 2.5% per rail at this power, and run r36 reads 2.45% on VDD and
+2.33% on VSS (total power 160.0 mW, 19.1 mW of it in the clock network).
 The chip's own grid and bumps drop in series with the block, so the chip's budget must leave the
 block this share.
 
@@ -314,12 +317,14 @@ above it.
 Scan chains
 -----------
 
-The block has 30 scan chains with 16,467 flops, at most 582 in a chain.
+The block has 30 scan chains.
 Chains 0 to 27 shift on ``clk``, chain 28 on ``obs_clk`` and chain 29 on ``pclk``, and no chain
 mixes clocks, so no lockup latches are needed.
 The reset synchronizers' flops are off the chains.
-A full load or unload takes 582 shift clocks on every clock port, and the scan shift simulation of
-run r34's routed netlist shifted all 30 chains with 646 shift clocks.
+A full load or unload takes 582 shift clocks on every clock port in run r34's chains, and the
+scan shift simulation of run r34's routed netlist shifted all 30 chains with 646 shift clocks.
+In run r36 the chains hold 16,487 flops, at most 583 in a chain, and its routed netlist shifted all
+30 chains with 647 shift clocks.
 An inverting chain gives at ``scan_out`` the complement of the bit shifted in at ``scan_in``.
 
 .. include:: integration/scan_chains.rst

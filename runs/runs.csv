@@ -31,3 +31,4 @@ r33,"frozen RTL; make signoff in a clean clone of cf5b6a0, pulled to 071d125 bef
 r34,"frozen RTL; make signoff in a clean clone of 071d125 with an empty build folder, pulled to 4ad0cd6 (final-stage setup swaps) after the ECO; every stage, ECO, final stage, views, the whole sign-off run and the own checks",signoff (whole run: PASS),+11.8,0.0,+6.2,none at global route; allowed in the ECO global route,0,14235.6,129671,305.21 x 203.58,r34_clean_checkout.rst
 r35,"a69a57c (refit overlap, toggle clear); make signoff in a clean clone with an empty build folder; every stage, views, the whole sign-off run and the own checks","signoff (whole run: FAIL, electrical and slack)",+29.2,0.0,"-18.7 (sign-off, scan_in[0] at SS; flow +5.9)",none at global route; allowed in the ECO global route,0,17197.9 (final),130409,305.21 x 203.58,r35_clean_checkout.rst
 r36,"a69a57c; run r35's databases up to the timing ECO, then make signoff in r35's clone pulled to ddedc10: post-route patch (port buffer, slew, hold at port paths, route of every net along kept global routes), final stage, views, the whole sign-off run and the own checks",signoff (whole run: PASS),+22.0,0.0,+5.6,none at global route (r35); allowed in the ECO and patch global routes,0,17201.7 (final),130448,305.21 x 203.58,r36_patch.rst
+r37,"a69a57c; run r35's databases up to the timing ECO, then make signoff in r35's clone pulled to db87b15: post-route patch with a new global route of every net, final stage, views, the whole sign-off run and the own checks","signoff (whole run: FAIL, routing: one M3 corner spacing)",+23.7,0.0,+0.9,none at global route (r35); allowed in the ECO and patch global routes,1 (sign-off routing check),17202 (final),130448,305.21 x 203.58,r37_guides.rst

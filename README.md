@@ -20,42 +20,34 @@ are not drawn.
 
 ## Targets and results
 
-The RTL is at commit a69a57c, which mends two defects of the RTL before it: the solve and refit
-took 20,018 cycles at `TAPS = 4`, and a core reset could raise a false interrupt when its branch
-into the APB side arrived late. Its layout is run r36: run r35's databases up to the timing ECO
-(`make signoff THREADS=8` from a clean checkout of a69a57c with an empty build folder), then, in
-the same clone pulled to ddedc10, `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, which ran the new
-post-route patch stage, the final stage, the views, the whole sign-off run and the project's own
-checks. Run r36 ends in **SIGNOFF PASS** in both modes at every corner, with 27 checks passing; the only pending row is the project's own `check-rc` (requirement 5). It is recorded in `runs/r36_patch.rst`, and run r35 in
-`runs/r35_clean_checkout.rst`.
+The RTL is at commit a69a57c. Its signed-off layout is run r36 (flow at ddedc10):
+**SIGNOFF PASS** in both modes at every corner, 27 checks, recorded in `runs/r36_patch.rst`.
+Run r37 (`runs/r37_guides.rst`) laid the same RTL out once more from run r35's timing-ECO
+database with the patch stage at db87b15, which gives every net a new global route so that the
+final database's guides meet every pin (CL-16); it ended in **SIGNOFF FAIL** on one M3 corner
+spacing violation (`routing`), with every other check passing, so run r36 stays the signed-off
+layout. The timing ECO's part of the same mend (8604e78) has been run only as a probe that stops
+before its detailed route.
 
-Run r35 had ended in SIGNOFF FAIL: 16 pins over the 320 ps slew limit after the ECO's route of
-every net (CL-13), `scan_in[0]` meeting its first scan flop with no port buffer, and hold misses at
-two scan inputs that the flow's timing read about 33 ps kinder than sign-off (CL-14). The patch
-stage (`make patch`, `flow/lib/patch.tcl`) works on the ECO's routed database and extraction: it
-reads the constraints after the extraction, so that each port budget counts from the register
-nearest the clock's mean arrival on the extracted tree as in sign-off; buffers every input port
-that meets logic directly; repairs slew with a 10% margin and gives the loads that the resizer
-leaves slow a buffer of their own; puts a delay cell in front of each input-port endpoint under
-15 ps of hold; and routes every net again along the ECO's global routes, new ones for the 76
-touched nets. The final stage reads the extraction before the constraints too.
-
-Requirement 5 stays unmet after three attempts (`check-rc`, the project's own check), so
+Requirement 5 (`check-rc`, the project's own check): its per-layer part is met on run r37 (every
+layer within 3.4% of the extraction); its slack part is missed, 569 of the 1,000 worst endpoints
+more than 15 ps apart, at most 81.6 ps, since the estimate's error is per net (FP-18). On run
+r36's guides the check cannot judge the estimate, and fails (`estimate:pins`, `capacitance:sum`).
 `make signoff` exits with an error for it in every run.
 
-| Figure | Limit or aim | Run r36 (a69a57c, patch at ddedc10) | Run r35 (clean checkout, a69a57c) | Run r34 (clean checkout, 4ad0cd6) |
-|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | **SIGNOFF FAIL**, 25 checks pass, `electrical` and `slack` fail | **SIGNOFF PASS**, 27 checks |
-| Setup at 1.0 GHz, SS, extracted | >= 0; aim +10 ps | +22.0 ps in `func` | +29.2 ps | +11.8 ps |
-| Hold, extracted | >= 0; aim +5 ps | +5.6 ps at FF, +5.8 at SS, +8.9 at TT, both modes | -18.7 ps at SS and -7.5 ps at FF, scan inputs only | +6.2 ps at FF, both modes |
-| Slew, 320 ps | none over | none over, worst 289.6 ps at SS | 16 pins over, worst 384.2 ps at SS | none over, worst 271.5 ps at SS |
-| Port buffers | every switching port | every port | `scan_in[0]` without | every port |
-| Other sign-off checks | pass | all pass, power 160.0 mW, IR 2.45% | all pass, power 160.0 mW, IR 2.45% | all pass, power 159.9 mW |
-| Requirement 5, 1,000 worst endpoints within 15 ps | | 964 off, at most 152.4 ps, layer table off (pending) | 957 off, at most 156.2 ps (pending) | 605 off, at most 100.4 ps (pending) |
-| Requirement 6, stage margins over 95th-percentile loss | | 140 / 70 / 75 ps against 107.5 / 18.8 / 38.8 (r35's stages) | the same | 140 / 70 / 75 ps against 93.8 / 53.9 / 41.1 |
-| Own checks (utilization, SLVT, clock slew, reset and scan simulation) | pass | pass: 52.45% start, 57.51% final, SLVT 1.60%, 30 chains shifted | pass | pass |
-| Stage peak memory | about 40 GB | patch 48.9 GB; ECO 48.9 GB, detailed route 45.6 GB (r35's; not met) | ECO 48.9 GB, detailed route 45.6 GB | ECO 48.8 GB, detailed route 45.7 GB |
-| Time on 8 threads | | r35's 4 h 36 min to the end of the ECO, then patch 97 min, final stage 6 min, views about 20 min, sign-off about 65 min | 4 h 36 min to the end of the ECO, sign-off 77 min | 4 h 26 min to the views, sign-off 73 min |
+| Figure | Limit or aim | Run r36 (signed off; a69a57c, patch at ddedc10) | Run r37 (a69a57c, patch at db87b15) |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | **SIGNOFF FAIL**, 26 checks pass, `routing` fails (one M3 corner spacing) |
+| Setup at 1.0 GHz, SS, extracted | >= 0; aim +10 ps | +22.0 ps in `func` | +23.7 ps |
+| Hold, extracted | >= 0; aim +5 ps | +5.6 ps at FF, +5.8 at SS, +8.9 at TT, both modes | +0.9 ps |
+| Slew, 320 ps; port buffers | none over; every switching port | none over, worst 289.6 ps at SS; every port | none over; every port |
+| Other sign-off checks | pass | all pass, power 160.0 mW, IR 2.45% | all pass but `routing`, power 160.0 mW, IR 2.45% |
+| Requirement 5, capacitance per layer within 5% | | not judged: guides off 1,000 or more pins, every layer 12.7 to 33.8% under | met, every layer within 3.4% |
+| Requirement 5, 1,000 worst endpoints within 15 ps | | 964 off, at most 152.4 ps, on stale guides | **missed**: 569 off, at most 81.6 ps |
+| Requirement 6, stage margins over 95th-percentile loss | | 140 / 70 / 75 ps against 107.5 / 18.8 / 38.8 (r35's stages) | the same |
+| Own checks (utilization, SLVT, clock slew, reset and scan simulation) | pass | pass: 52.45% start, 57.51% final, SLVT 1.60%, 30 chains shifted | pass: SLVT 1.62% |
+| Stage peak memory | about 40 GB | patch 48.9 GB; ECO 48.9 GB, detailed route 45.6 GB (r35's; not met) | patch 48.7 GB |
+| Time on 8 threads | | r35's 4 h 36 min to the end of the ECO, then patch 97 min, final stage 6 min, views about 20 min, sign-off about 65 min | patch 95 min, final stage 5 min, views about 13 min, sign-off about 76 min |
 
 The larger table gives run r36's figures, the signed-off layout of a69a57c, with the throughput rows
 measured by `make taps-throughput` on a69a57c. Figures on SRAM timing rest on the macros' typical-only
@@ -67,7 +59,7 @@ views and are estimates.
 | Solve and refit of 64 bins, `sv_start` to `rf_done` | 20,000 cycles | 17,812 cycles at `TAPS = 3`; 15,258 at 2 and 19,854 at 4 | `make taps-throughput` at a69a57c |
 | Transmit-to-DAC latency, fixed | 8 cycles | 7 at every word | sign-off bench at a69a57c |
 | Bench runs, coverage, mutants | all pass; 90%; 26 of 30 and 14 of 20 | pass; 99.6% lines, 98.7% branches; 27 of 30 and 17 of 20 | r36 sign-off |
-| Gate-level bench on the synthesized and final netlists, equivalence, LVS | pass | pass (LVS traces the GDS metal to the cells' pins, since the kit has no LVS deck; antenna is not judged, since the kit has no antenna rules) | r34 sign-off |
+| Gate-level bench on the synthesized and final netlists, equivalence, LVS | pass | pass (LVS traces the GDS metal to the cells' pins, since the kit has no LVS deck; antenna is not judged, since the kit has no antenna rules) | r36 sign-off (and r37) |
 | Setup at 1.0 GHz, SS, extracted | >= 0 | +22.0 ps in `func` (`shift` at 100 MHz: +5.36 ns) | r36 sign-off, a69a57c |
 | Hold, FF, extracted | >= 0 | +5.6 ps in both modes (+8.9 at TT, +5.8 at SS), SRAM inputs held to 55 ps | r36 sign-off |
 | Slew, 320 ps; capacitance; port buffers | none over; every port | none over, worst 289.6 ps at SS; capacitance at most 15.73 fF against 23.04; every switching port has a buffer | r36 sign-off |
@@ -82,12 +74,13 @@ views and are estimates.
 | SLVT share | 25% of cells | 1.60% of cells | r36, `make check-vt` |
 | Keep-out 1/5 x 1/3, south-east, no rows and no M1-M7 | | no rows, instances or M1-M7 shapes | `make check-floorplan` in CI; r36 `check-lef` |
 | Scan chains, one domain each, at most 600 flops | | 16,487 flops in 30 chains, longest 583; all 30 shifted in the routed netlist (647 shift clocks) | r36 |
-| Requirement 5: per-layer capacitance within 5%, slack of 1,000 worst endpoints within 15 ps | | with the flow's fit from layer totals of r15: **964 endpoints off by more than 15 ps**, at most 152.4 ps, and a layer table that does not add up to the whole estimate (pending, not followed). In run r34: capacitance within 4.5%, 605 off, at most 100.4 ps. Best attempt, a fit over the worst paths of r21 judged on r22b: within 2.4%, **288 off**, at most 64.7 ps, not used by the flow (FP-18) | r36 `make check-rc`; records r23 to r26 |
+| Requirement 5: per-layer capacitance within 5%, slack of 1,000 worst endpoints within 15 ps | | per layer **met** on r37's layout, every layer within 3.4%, layers adding up to the whole; slack **missed**, 569 endpoints off by more than 15 ps, at most 81.6 ps (per-net error of the estimate, FP-18). On r36's layout the check fails on guides that miss the pins of turned cells (CL-16). Best attempt on slack, a fit over the worst paths of r21 judged on r22b: 288 off, at most 64.7 ps, not used by the flow | r37 `make check-rc`; `runs/r37/`; records r23 to r26 |
 | Requirement 6: stage margins cover the 95th-percentile loss | | placement 140 ps against 107.5, clock tree 70 against 18.8, global route 75 against 38.8 | r35's stages, `make check-margins` in r36 |
 | Own checks on the final layout: utilization, SLVT, clock slew, reset and scan simulation | pass | pass | r36 |
 
 The bench, coverage and mutant figures are from the whole sign-off run of r36 on a69a57c; the flow
-figures from the runs named, recorded in `runs/` (`runs/r36_patch.rst`, `runs/r35_clean_checkout.rst`).
+figures from the runs named, recorded in `runs/` (`runs/r36_patch.rst`, `runs/r37_guides.rst`,
+`runs/r35_clean_checkout.rst`).
 Run r34 (`runs/r34_clean_checkout.rst`) is the signed-off layout of release 1.0, the RTL before
 a69a57c.
 
@@ -176,6 +169,13 @@ Closed:
   the stacked memories (FP-8); the block-wide tie nets are gone (FP-12); clock slew at register
   clock pins at TT passes (30.4 ps in r21, 53.4 ps in r22 with the SRAM joins) since the tree is
   built without obstruction handling.
+- The final database's guides meet every pin (CL-16): the patch stage gives every net a new
+  global route before its changes, the ECO and the patch stage turn each locked cell back to its
+  recorded orientation after the hold repair's own legalisation has turned it, both stop if any
+  pin lies off its global route, and `check-rc` fails on such a pin (EST-0026) and on layer
+  estimates more than 0.5% from the whole; on run r36's final database it fails both
+  (`runs/r37/check_rc_on_r36.txt`). Run r37 (patch stage at db87b15) reads every layer within
+  3.4% of the extraction. The ECO's part (8604e78) has run as a probe up to its detailed route.
 - The layout of a69a57c is signed off (run r36, SIGNOFF PASS, 27 checks): the post-route patch
   stage (`make patch`) buffers `scan_in[0]`, gives the slow loads that the ECO's route left a
   buffer of their own, and holds every input path by at least its margin, after reading the
@@ -205,9 +205,14 @@ Closed:
 
 Open:
 
-- The post-route patch stage repeats two procedures of the timing ECO, and the stages up to the
-  ECO still read the constraints before any extraction, so the ECO judges input paths on a
-  reference register about 33 ps off sign-off's; the patch stage judges them again (CL-15). The
+- Run r37, the layout of a69a57c with the patch stage's new global routes, fails sign-off on one
+  M3 corner spacing between `_016194_` and `net10876` that the router's own count did not show;
+  no ECO for it has been run, so the signed-off layout, run r36, keeps the stale guides that
+  requirement 5's check cannot judge. Its hold at sign-off was +0.9 ps, short of the 5 ps aim.
+  The timing ECO at 8604e78 has not run through its detailed route.
+- The stages up to the ECO still read the constraints before any extraction, so the ECO judges
+  input paths on a reference register about 33 ps off sign-off's; the patch stage judges them
+  again (CL-15). The
   scan stage still stitches each chain to its scan input without a buffer; the patch stage adds
   it after routing (CL-14).
 - The patch stage routes every net again (97 minutes, 48.9 GB in run r36), since a route among kept
@@ -227,7 +232,8 @@ Open:
   (commit 93c280a, in every run since r30). CK-2 (the distance threshold as a step) stays open,
   and CK-3's rule changes no leaf on r22's placement, so the join that gives 53.5 ps of register
   clock slew at TT against 60 ps in run r34 stays.
-- Requirement 5 fails on slack after three attempts (FP-18, records r23 to r26). The estimate gives
+- Requirement 5's slack part is missed (run r37: 569 of the 1,000 worst endpoints more than
+  15 ps apart, at most 81.6 ps; FP-18, records r23 to r26); its per-layer part is met on r37. The estimate gives
   each pin its own M2 branch to its gcell, so many-load nets come out too fast in resistance, and
   the error is per net, which no per-layer figure reaches. The flow's fit from layer totals leaves
   661 of run r22's 1,000 worst endpoints more than 15 ps off, 608 of run r31's and 605 of run
