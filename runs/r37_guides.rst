@@ -48,8 +48,11 @@ The whole sign-off run (about 76 minutes) ended in **SIGNOFF FAIL**: 26 checks p
    fail rules/Corner_Spacing/M3: 1 ... _016194_ and net10876 at 70.695 180.153 um
 
 Setup +23.7 ps at SS in ``func``, hold +0.9 ps, power 160.0 mW, IR drop 2.45%, clock slew 52.3 ps,
-port skew 38.3 ps, 123,367 cells placed, about 881,400 um of wire. No ECO for the violation was run in
-this session, so run r36 stays the signed-off layout of a69a57c. The record check wrote r37's
+port skew 38.3 ps, 123,367 cells placed, about 881,400 um of wire. A trial of an ECO for it, on r37's final
+database in a scratch folder, cleared the wires of the two nets and started the detailed router:
+as in CL-2, its first pass worked through every region, and it held 42.4 GB at 30% of that pass
+after 5 minutes (120 violations), when it was stopped so that CI could run beside it. No ECO for
+the violation has been completed, so run r36 stays the signed-off layout of a69a57c. The record check wrote r37's
 figures into the clone's ``runs/signoff.csv``, which was not taken over.
 
 Requirement 5

@@ -207,7 +207,8 @@ Open:
 
 - Run r37, the layout of a69a57c with the patch stage's new global routes, fails sign-off on one
   M3 corner spacing between `_016194_` and `net10876` that the router's own count did not show;
-  no ECO for it has been run, so the signed-off layout, run r36, keeps the stale guides that
+  an ECO trial that routed the two nets again held 42.4 GB at 30% of the router's first pass and
+  was stopped (CL-2), so the signed-off layout, run r36, keeps the stale guides that
   requirement 5's check cannot judge. Its hold at sign-off was +0.9 ps, short of the 5 ps aim.
   The timing ECO at 8604e78 has not run through its detailed route.
 - The stages up to the ECO still read the constraints before any extraction, so the ECO judges
