@@ -8,7 +8,7 @@ CHECK_SDC  = constraints/func.sdc constraints/shift.sdc
 UNITS      = u_filter u_capture u_fft u_accumulator u_solver u_refit u_control u_apb \
              u_core_reset u_obs_reset u_apb_reset
 
-.PHONY: all synth floorplan place cts groute route eco patch final gds views check-place check-floorplan check-floorplan-fault synth-units picture clean-flow
+.PHONY: all synth floorplan place cts groute route eco patch mend final gds views check-place check-floorplan check-floorplan-fault synth-units picture clean-flow
 all: place
 
 # PHYSICAL FLOW
@@ -22,6 +22,7 @@ groute: $(GROUTE_DB)
 route: $(ROUTE_DB)
 eco: $(ECO_DB)
 patch: $(PATCH_DB)
+mend: $(MEND_DB)
 final: $(FINAL_DB)
 gds: $(FINAL_GDS)
 views: $(VIEW_FILES)

@@ -19,6 +19,7 @@ GROUTE_DB     = $(FLOW_DIR)/route/groute.odb
 ROUTE_DB      = $(FLOW_DIR)/route/route.odb
 ECO_DB        = $(FLOW_DIR)/route/eco.odb
 PATCH_DB      = $(FLOW_DIR)/route/patch.odb
+MEND_DB       = $(FLOW_DIR)/route/mend.odb
 FINAL_DB      = $(FLOW_DIR)/final/final.odb
 FINAL_GDS     = $(FLOW_DIR)/final/final.gds
 
@@ -166,8 +167,28 @@ $(PATCH_DB): $(STAMPS)/patch.hash
 PATCH_SPEF   = $(FLOW_DIR)/route/patch_after.spef
 $(PATCH_SPEF): $(PATCH_DB)
 
+# ROUTING MEND
+# The nets of the block's mend list are routed again in detail with every other net's wires kept,
+# for a violation that sign-off's routing check found and the detailed route did not count. It takes
+# as many threads and nearly as much memory as the detailed route.
+MEND_INPUTS = $(PATCH_DB) $(SDC_FILES) constraints/interfaces.sdc flow/lib/open.tcl flow/lib/mend.tcl \
+    flow/lib/reroute.tcl flow/lib/report.tcl $(BLOCK_DIR)/route.tcl $(BLOCK_DIR)/mend.tcl
+$(STAMPS)/mend.hash: $(MEND_INPUTS) FORCE
+	$(call stamp,$(MEND_INPUTS),ROUTE_THREADS=$(ROUTE_THREADS))
+
+$(MEND_DB): $(STAMPS)/mend.hash
+	@mkdir -p $(@D) $(LOGS)
+	OUT_DIR=$(@D) IN_ODB=$(PATCH_DB) THREADS=$(ROUTE_THREADS) $(MEASURE) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/lib/mend.tcl > $(LOGS)/mend.log 2>&1 \
+	    || { tail -20 $(LOGS)/mend.log; exit 1; }
+	@cat $(@D)/mend_check.rpt $(@D)/mend_summary.rpt
+	@grep -E "^mend:" $(LOGS)/mend.log
+
+# The mend writes its extraction of the final wires beside its database.
+MEND_SPEF    = $(FLOW_DIR)/route/mend_after.spef
+$(MEND_SPEF): $(MEND_DB)
+
 # FINAL DATABASE, NETLIST AND GDS
-FINAL_INPUTS = $(PATCH_DB) $(PATCH_SPEF) $(SDC_FILES) constraints/interfaces.sdc flow/lib/open.tcl $(RC_FIT_INPUT) flow/lib/final.tcl \
+FINAL_INPUTS = $(MEND_DB) $(MEND_SPEF) $(SDC_FILES) constraints/interfaces.sdc flow/lib/open.tcl $(RC_FIT_INPUT) flow/lib/final.tcl \
     flow/lib/report.tcl flow/lib/vt_swap.tcl $(BLOCK_DIR)/final.tcl
 
 $(STAMPS)/final.hash: $(FINAL_INPUTS) FORCE
@@ -175,7 +196,7 @@ $(STAMPS)/final.hash: $(FINAL_INPUTS) FORCE
 
 $(FINAL_DB): $(STAMPS)/final.hash
 	@mkdir -p $(@D) $(LOGS)
-	OUT_DIR=$(@D) IN_ODB=$(PATCH_DB) ROUTE_SPEF=$(PATCH_SPEF) $(MEASURE) $(OPENROAD) flow/lib/final.tcl > $(LOGS)/final.log 2>&1 \
+	OUT_DIR=$(@D) IN_ODB=$(MEND_DB) ROUTE_SPEF=$(MEND_SPEF) $(MEASURE) $(OPENROAD) flow/lib/final.tcl > $(LOGS)/final.log 2>&1 \
 	    || { tail -20 $(LOGS)/final.log; exit 1; }
 	@cat $(@D)/final_summary.rpt $(@D)/final_units.rpt
 
