@@ -65,6 +65,10 @@ ECO still read the constraints first (CL-15).
      - ``route/patch.odb``, ``patch_after.spef``, ``patch_port_buffers.rpt``,
        ``patch_port_hold.rpt``, ``patch_slow_loads.rpt``, ``patch_touched.rpt``, ``patch_before_electrical.rpt``,
        ``patch_electrical.rpt``, ``patch_port_hold_after.rpt``
+   * - Routing mend
+     - ``mend``
+     - ``flow/lib/mend.tcl``
+     - ``route/mend.odb``, ``mend_after.spef``, ``mend_drc.rpt``, ``mend_check.rpt``
    * - Final stage
      - ``final``
      - ``flow/lib/final.tcl``
@@ -100,6 +104,17 @@ the stage stops if any pin lies off its net's global route (``check_global_route
 is routed again in detail. The guides that a routed database keeps are the routes that its later
 estimates start from, requirement 5's among them: the detailed router reaches a pin off its guides
 without a word, so only the estimate's warning EST-0026 shows such guides (CL-16).
+
+The routing mend (``make mend``) answers a violation that sign-off's routing check finds and the
+detailed route did not count. The block's ``mend.tcl`` names the nets; the stage clears their
+wires, keeps their global routes and every other net's wires, and runs the detailed router again,
+which still works every region in its first pass (CL-2). It stops unless the router counts no
+violation and the router's own checker (``drt::check_drc``) finds none in a box around each
+named net's global route. ``MEND_CHECK_ONLY=1`` runs that check alone on the stage's input,
+which is how the check was seen to fail: on run r37's patch database it finds the corner spacing
+that sign-off found there (``runs/r38/mend_check_before.txt``). A net name that the database does
+not hold stops the stage, so the list belongs to one layout and is emptied or rewritten for the
+next (CL-17).
 
 Block files
 -----------
@@ -139,7 +154,7 @@ The library sources these files from ``$BLOCK_DIR`` at the stage named.
      - placement, clock tree, global route, ``check-margins``
      - setup margin of each stage in ps
    * - ``route.tcl``
-     - global route, detailed route, ECO, post-route patch
+     - global route, detailed route, ECO, post-route patch, routing mend
      - layer capacity adjustment, slew and hold margins after global route, router iterations
    * - ``eco.tcl``
      - timing ECO
@@ -152,6 +167,10 @@ The library sources these files from ``$BLOCK_DIR`` at the stage named.
      - slew limit and margin of the patch's repair, the buffer for slow loads, the port buffer cell, the hold margin, setup floor,
        delay cell and rounds at paths from input ports, and the most instances that a patch may
        touch
+   * - ``mend.tcl``
+     - routing mend
+     - the nets routed again (``mend_nets``) and the margin of the check around them
+       (``mend_check_margin``)
    * - ``final.tcl``
      - final stage
      - threshold-voltage swap limits for setup (``setup_swap_target``, ``setup_swap_hold_floor``),
@@ -232,7 +251,7 @@ Deleting a stamp forces its stage, and ``make clean-flow`` removes the whole flo
 Threads and memory
 ------------------
 
-The stages run with ``THREADS`` (default 8) and the detailed route, ECO and patch with ``ROUTE_THREADS``
+The stages run with ``THREADS`` (default 8) and the detailed route, ECO, patch and mend with ``ROUTE_THREADS``
 (8 for this block, as fast as 12 here), pinned so that runs repeat.
 Each stage appends its wall time and peak memory to ``build/flow/logs/resources.txt``.
 Placement, clock tree and global route repeat at 8 threads apart from the mirroring of one
