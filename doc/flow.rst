@@ -73,7 +73,7 @@ ECO still read the constraints first (CL-15).
      - ``final``
      - ``flow/lib/final.tcl``
      - ``final/final.odb``, ``final.def``, ``final.v``, ``final_flow.spef``,
-       ``final_setup_swap.rpt``, ``final_hold_swap_N.rpt``, ``final_hold_path_swap.rpt``,
+       ``final_setup_swap.rpt``, ``final_hold_swap_N.rpt``, ``final_hold_path_swap_N.rpt``,
        ``final_vt_swap.rpt``
    * - GDS
      - ``gds``

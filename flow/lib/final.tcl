@@ -34,9 +34,13 @@ for {set round 1} {$round <= $hold_swap_rounds} {incr round} {
     if {![llength $short]} break
 }
 puts "final: [llength $short] endpoints hold by less than $hold_swap_target ps after the clock buffer swaps"
-if {[llength $short]} {
+# Then cells on the hold paths of the endpoints still short, for the same number of rounds. A swap
+# stays only if the design's worst hold is no worse; while another endpoint is the worst, a swap that
+# helps its own endpoint can read a hair worse there through the changed pin load and be undone, and
+# the next round tries it again once that endpoint is mended.
+for {set round 1} {$round <= $hold_swap_rounds && [llength $short]} {incr round} {
     set short [swap_data_paths $hold_swap_target $hold_swap_setup_floor $vt_swap_from $hold_path_flavour \
-        $::env(OUT_DIR)/final_hold_path_swap.rpt]
+        $::env(OUT_DIR)/final_hold_path_swap_$round.rpt]
 }
 puts "final: [llength $short] endpoints hold by less than $hold_swap_target ps after the data path swaps"
 

@@ -13,8 +13,12 @@ set vt_swap_hold_floor 0.5
 # Hold repair without moving a wire. The leaf buffer of each endpoint that holds by less than 5 ps at
 # any corner after the ECO is swapped from LVT to SLVT where the endpoint gains, the worst hold is no
 # worse and setup stays above 10 ps, at most three rounds. Endpoints whose leaf is SLVT already then
-# take RVT cells on their hold path. Run r22's ECO left seven endpoints under 5 ps at FF (two SRAM
-# inputs and five scan inputs), where the leaf swaps alone reached +1.9 ps.
+# take RVT cells on their hold path, also at most three rounds. Run r22's ECO left seven endpoints
+# under 5 ps at FF (two SRAM inputs and five scan inputs), where the leaf swaps alone reached +1.9 ps.
+# In run r38's first final stage, with one round of path swaps, the RVT launching flop of
+# u_accumulator.g_slice[3].u_slice.g_held[0].held[51] would have taken that endpoint from -0.5 to
+# +10.7 ps and was undone, since another endpoint was the design's worst (-1.7 ps) and read a hair
+# worse; the stage ended at -0.5 ps.
 set hold_swap_target 5.0
 set hold_swap_setup_floor 10
 set hold_swap_rounds 3
