@@ -1025,7 +1025,10 @@ with the flow's own scripts (record r22c) and by the views and RC work of the sa
      - minor
      - Hold after the ECO is repaired without moving a wire (CL-3). Stopped before the machine ran
        out of memory. The post-route patch stage (CL-13, CL-14) pays for the whole route: it gives
-       every net a new global route (CL-16) and routes every net again in detail.
+       every net a new global route (CL-16) and routes every net again in detail. The routing
+       mend (CL-17) routes two nets among kept wires: on run r37's patch database that ended
+       clean in 49 minutes at 45.2 GB (run r38), no cheaper than a first pass over the whole
+       block.
      - record r22c; run r36's record, Trials (the second trial's log was not kept)
      - open (tool)
    * - CL-3
@@ -1292,9 +1295,43 @@ with the flow's own scripts (record r22c) and by the views and RC work of the sa
      - ``check-rc`` at db87b15 on r36's final database (``estimate:pins`` and ``capacitance:sum``
        fail); the probe of a new global route on the same database; the ECO probes on r35's
        routed database; run r37 (``runs/r37_guides.rst``)
-     - fixed in the patch stage (run r37: no pin off its global route, every layer within 3.4%,
-       the layers equal to the whole; its sign-off failed on one M3 corner spacing, so run r36
-       stays the signed-off layout); the ECO's part is not yet run
+     - fixed in the patch stage (runs r37 and r38: no pin off its global route, every layer
+       within 3.4%, the layers equal to the whole; run r38, with r37's patch database mended by
+       CL-17, is signed off); the ECO's part (8604e78) has not run whole
+   * - CL-17
+     - Sign-off's routing check found one M3 corner spacing in run r37's layout, between the line
+       ends of ``_016194_`` and ``net10876`` on neighbouring tracks at (70.695, 180.153) um (8 nm
+       apart along the tracks), after the patch stage's detailed route had counted no violation.
+       A flow that ends on the router's own count cannot see such a miss.
+     - serious
+     - Commit b14524c adds the routing mend stage between the patch and the final stage: the
+       block's ``mend.tcl`` names the nets, the stage clears their wires, keeps their global
+       routes and every other net's wires, routes again in detail, and stops unless the router
+       counts no violation and the router's checker (``drt::check_drc``) finds none in a box
+       around each named net's global route. Run alone on r37's patch database
+       (``MEND_CHECK_ONLY=1``) that check fails on the corner spacing
+       (``runs/r38/mend_check_before.txt``). In run r38 the stage took 49 minutes at 45.2 GB; the
+       router's first pass worked every region (350 violations after it, 362, 346 and 8 after the
+       next three, 0 after the fifth), and the wire grew by 17 um and 85 vias. The box check covers only the named nets;
+       elsewhere only sign-off's check judges the router's work.
+     - run r38 (``runs/r38_mend.rst``): sign-off's routing check alone on the mended layout
+       passed 6 of 6 items, and the whole sign-off run ended in SIGNOFF PASS
+     - fixed in run r38
+   * - CL-18
+     - In run r38's first final stage, on the mended database, hold ended at -0.5 ps at SS on the
+       scan input of ``u_accumulator.g_slice[3].u_slice.g_held[0].held[51]``. The swap of its
+       launching flop to RVT would have taken that endpoint from -0.5 to +10.7 ps, but was undone:
+       a swap stays only if the design's worst hold is no worse, and the worst, another endpoint
+       at -1.7 ps, read a hair worse after it (the change of pin load). The data path swaps ran
+       once, so the swap was never tried again after that endpoint was mended.
+     - serious
+     - Commit 6f941c9: the final stage runs the data path swaps in up to three rounds, as it does
+       the leaf buffer swaps. On the same database the second round kept that swap (the
+       endpoint at +10.7 ps, the design's worst from -0.5 to +0.4 ps), and the stage ended at
+       +1.5 ps in the flow's timing, with 6 endpoints under the 5 ps aim (9 after one round).
+       Sign-off reads +1.5 ps at FF, +7.7 at SS and +9.2 at TT in both modes.
+     - run r38's first and second final stage (``runs/r38/final.txt``); sign-off of run r38
+     - fixed; the 5 ps aim stays open (CL-3)
 
 Review of the overlapped refit and the event-toggle clear
 ---------------------------------------------------------

@@ -260,8 +260,8 @@ register (runs r27 and r27rep); the detailed route did not repeat exactly on 12 
 For this block of about 130,000 instances, synthesis took 2 minutes, placement 17, the clock tree
 7 and global route about 32 (runs r22 and r27), the detailed route 65 minutes on 12 threads at
 46.3 GB (run r22) and 45.6 GB on 8 threads (run r27), the timing ECO about 85 minutes at
-47.7 GB (run r22), and the post-route patch, which routes every net again, 97 minutes at 48.9 GB
-(run r36).
+47.7 GB (run r22), the post-route patch, which routes every net again, 97 minutes at 48.9 GB
+(run r36), and the routing mend of two nets 49 minutes at 45.2 GB (run r38).
 The detailed-route stage stops after the router's second pass (``first_route_end_iteration``),
 because the ECO routes every net again and reads that stage's wires only for its extraction; on
 run r30's global routes this saved about 30 minutes and moved the 1,000 worst endpoints by

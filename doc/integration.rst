@@ -5,12 +5,10 @@ The SoC holds eight copies of ``precorrector``, one per interleaved DAC.
 Each copy is a flat hard block with its own three clocks, three resets and an APB4 slave port.
 These notes give what the chip has to provide around it.
 Ports, registers and their behaviour are specified in the interface document.
-Each figure names the run that made it. Run r36 is the signed-off layout of the current RTL
-(a69a57c): run r35's databases from synthesis to the timing ECO, made by ``make signoff`` from a
-clean checkout with an empty build folder, then the post-route patch, the final stage, the views
-and the whole sign-off run. The insertion-delay table, the power split, the port-timing table and
-the scan-chain table still give the figures of run r34, the signed-off layout of release 1.0 and of
-the RTL before a69a57c, since run r36's build folder was not kept.
+Each figure names the run that made it. Run r38 is the signed-off layout of the current RTL
+(a69a57c), and every figure below is from it: run r35's databases from synthesis to the timing
+ECO, made by ``make signoff`` from a clean checkout with an empty build folder, run r37's
+post-route patch, then the routing mend, the final stage, the views and the whole sign-off run.
 
 Clocks
 ------
@@ -55,7 +53,7 @@ better.
 This is a known limitation of the design, not fixed (design review, findings S2-4 and R3-2).
 
 The block's clock trees add the following insertion delay from the clock port to the mean arrival
-at the registers (sign-off figures of run r34, extracted).
+at the registers (sign-off figures of run r38, extracted).
 The chip must allow for it when it balances the block against its own registers.
 The timing models include it in their arcs, which count from the block's clock pins.
 
@@ -67,17 +65,17 @@ The timing models include it in their arcs, which count from the block's clock p
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 375.8
-     - 291.8
-     - 244.1
+     - 381.9
+     - 296.5
+     - 248.0
    * - ``obs_clk``
-     - 96.5
-     - 71.9
-     - 57.9
+     - 110.1
+     - 82.3
+     - 66.4
    * - ``pclk``
-     - 71.4
-     - 53.1
-     - 42.5
+     - 73.4
+     - 54.9
+     - 44.3
 
 Resets
 ------
@@ -181,23 +179,21 @@ Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives 5 fF.
 The clock uncertainty is 30 ps of setup for ``clk`` and ``obs_clk``, 120 ps for ``pclk`` and
 300 ps in ``shift``, and 8 ps of hold for every clock, with 5% on-chip variation (10% on the
 macros).
-The registers on port paths are clocked within 50 ps of their clock's mean arrival (run r36:
-31.9 ps for ``clk`` at SS and TT, at most 14.8 ps for ``obs_clk``).
+The registers on port paths are clocked within 50 ps of their clock's mean arrival (run r38:
+38.2 ps for ``clk`` at SS, 37.7 at TT and 37.1 at FF, at most 14.3 ps for ``obs_clk``).
 
-The block meets these budgets in both modes (run r36, extracted parasitics).
-The worst setup slack is +22.0 ps at SS in ``func``, and the worst hold slack is +5.6 ps at FF in
-both modes (+8.9 ps at TT, +5.8 ps at SS).
-The block's hold margin is therefore 5.6 ps at FF.
+The block meets these budgets in both modes (run r38, extracted parasitics).
+The worst setup slack is +23.8 ps at SS in ``func``, and the worst hold slack is +1.5 ps at FF in
+both modes (+9.2 ps at TT, +7.7 ps at SS).
+The block's hold margin is therefore 1.5 ps at FF, short of the flow's aim of 5 ps.
 The flow's final stage aims at 5 ps of hold at FF and 10 ps of setup at SS, and repairs both
-without moving a wire, by threshold-voltage swaps (design review CL-10).
-The worst hold endpoint is an accumulator memory's address input,
-``u_accumulator.g_slice[3].u_slice.u_memory.u_macro/addr_in[0]``, launched by its address register
-``u_accumulator.g_slice[3].u_slice.u_memory.addr_q[0]``.
-Hold inside a block can read a few picoseconds worse in a chip's flat timing than in the block
-alone, so the chip should check this margin in its own flat timing.
+without moving a wire, by threshold-voltage swaps (design review CL-10, CL-18).
+The worst hold endpoint is the scan input of an accumulator holding register,
+``u_accumulator.g_slice[3].u_slice.g_held[0].held[25]``, launched by the memory write register
+``u_accumulator.g_slice[3].u_slice.u_memory.wdata_q[42]``.
 Hold inside a block can read a few picoseconds worse when the chip times it flat than when the
 block is timed alone, because the clock arrives at the block pin through the chip's own tree and
-wires.
+wires, so the chip should check this margin in its own flat timing.
 The chip should therefore keep its own hold margin and count on no more than the block's signed-off
 figure.
 
@@ -228,8 +224,8 @@ Power
 -----
 
 The sign-off run measures power on the final netlist with extracted parasitics, at TT, with the
-activity of the testbench's workload run (one adaptation in traffic, 93,441 ns at the signed-off
-periods).
+activity of the testbench's workload run (one adaptation in traffic, 93,377.5 ns at the
+signed-off periods).
 
 .. list-table:: Power on the workload (mW)
    :header-rows: 1
@@ -241,12 +237,12 @@ periods).
      - Registers
      - Combinational
      - Of it leakage
-   * - ``func`` (run r34)
-     - 159.9
+   * - ``func`` (run r38)
+     - 160.0
      - 115.5
      - 19.1
-     - 18.5
-     - 6.7
+     - 18.6
+     - 6.8
      - 2.5
    * - ``shift``
      - not measured
@@ -263,7 +259,7 @@ SRAMs, which the sign-off configuration adds because the IR-drop target takes ea
 The activity comes from a simulation without cell delays, so glitch power is left out.
 Power in ``shift`` was not measured, since no workload runs the scan chains.
 
-Static IR drop is signed off at 2.5% per rail at this power, and run r36 reads 2.45% on VDD and
+Static IR drop is signed off at 2.5% per rail at this power, and run r38 reads 2.45% on VDD and
 2.33% on VSS (total power 160.0 mW, 19.1 mW of it in the clock network).
 The chip's own grid and bumps drop in series with the block, so the chip's budget must leave the
 block this share.
@@ -321,10 +317,9 @@ The block has 30 scan chains.
 Chains 0 to 27 shift on ``clk``, chain 28 on ``obs_clk`` and chain 29 on ``pclk``, and no chain
 mixes clocks, so no lockup latches are needed.
 The reset synchronizers' flops are off the chains.
-A full load or unload takes 582 shift clocks on every clock port in run r34's chains, and the
-scan shift simulation of run r34's routed netlist shifted all 30 chains with 646 shift clocks.
-In run r36 the chains hold 16,487 flops, at most 583 in a chain, and its routed netlist shifted all
-30 chains with 647 shift clocks.
+In run r38 the chains hold 16,487 flops, at most 583 in a chain, so a full load or unload takes
+583 shift clocks, and the scan shift simulation of its routed netlist shifted all 30 chains with
+647 shift clocks.
 An inverting chain gives at ``scan_out`` the complement of the bit shifted in at ``scan_in``.
 
 .. include:: integration/scan_chains.rst
@@ -365,7 +360,7 @@ The ``shift`` models are written with the scan enable held at the scan flops rat
 ``scan_en``, because the timer passes no rising edge through the kit's clock gate once its ``SE``
 pin is held at 1, and the registers behind the 42 clock gates would go untimed. In these models
 ``scan_en`` therefore carries the clock gates' test-enable setup and hold checks against ``clk``
-(run r34 at SS: a setup time of 338.6 ps and a hold time of -5.6 ps), while the ``shift``
+(run r38 at SS: a setup time of 346.8 ps and a hold time of 100.6 ps), while the ``shift``
 constraints still hold it at 1. ``make views`` checks that every port of every model has an arc,
 except the supplies, the ports that the mode holds and the unread ``paddr[1:0]`` and ``pprot``.
 Port timing in the models counts from the block's clock pins, and the block's budgets count from

@@ -17,7 +17,7 @@ r15,frozen RTL (clone of 1e37f8f; final and views from 90feba9),signoff (whole r
 r16,frozen RTL; RC fit and stage margins (clone of 4b1ad79),groute,+19.4,0.0,+2.3,0,,14235.6,128407,305.21 x 203.58,r16_rc_fit.rst
 r17,frozen RTL; tree without obstruction handling and slew margin (clone of 49461c4),route (sign-off stopped for the ECO),-38.6,-137.2,-25.8,1 gcell in the first global route,,14235.6,129026,305.21 x 203.58,r17_eco.rst
 r17e,frozen RTL; r17 routed database with the timing ECO (clone of daff592),signoff (whole run: FAIL),-34.8,-94.0,-6.1,1 gcell in the ECO global route,0,14235.6,129349,305.21 x 203.58,r17_eco.rst
-r18,frozen RTL; M5 straps at 5 um, macro grid halo 0.5 um, fanout limit 32, ECO margins (clone of dec8bc3; ECO at 983fa83),signoff (whole run: FAIL on port skew only),+22.4,0.0,+3.4,none at global route; allowed in the ECO incremental route,0,14235.6,130157,305.21 x 203.58,r18_grid_fanout.rst
+r18,"frozen RTL; M5 straps at 5 um, macro grid halo 0.5 um, fanout limit 32, ECO margins (clone of dec8bc3; ECO at 983fa83)",signoff (whole run: FAIL on port skew only),+22.4,0.0,+3.4,none at global route; allowed in the ECO incremental route,0,14235.6,130157,305.21 x 203.58,r18_grid_fanout.rst
 r19,frozen RTL; clean clone of b729bd0 through every stage; ECO port-register clock delays and new global routes of every net (ECO at 12146d8),signoff (whole run: FAIL on slew only),+21.3,0.0,+0.85,none at global route; allowed in the ECO global route,0,14235.6,130140,305.21 x 203.58,r19_clean_clone.rst
 r20,frozen RTL; run r19's placed database; SRAM clock pins joined to their enable registers' leaf nets (ac72a25),groute (stopped in detailed route),+15.5,0.0,-10.7,not recorded,,14235.6,129113,305.21 x 203.58,r20_leaf_join.rst
 r21,frozen RTL; run r19's build through detailed route; ECO slew repair on its own global routes (156b2ba),signoff (whole run: PASS),+32.7,0.0,+0.57,none at global route; allowed in the ECO global route,0,14235.6,130195,305.21 x 203.58,r21_eco_slew.rst
@@ -32,3 +32,4 @@ r34,"frozen RTL; make signoff in a clean clone of 071d125 with an empty build fo
 r35,"a69a57c (refit overlap, toggle clear); make signoff in a clean clone with an empty build folder; every stage, views, the whole sign-off run and the own checks","signoff (whole run: FAIL, electrical and slack)",+29.2,0.0,"-18.7 (sign-off, scan_in[0] at SS; flow +5.9)",none at global route; allowed in the ECO global route,0,17197.9 (final),130409,305.21 x 203.58,r35_clean_checkout.rst
 r36,"a69a57c; run r35's databases up to the timing ECO, then make signoff in r35's clone pulled to ddedc10: post-route patch (port buffer, slew, hold at port paths, route of every net along kept global routes), final stage, views, the whole sign-off run and the own checks",signoff (whole run: PASS),+22.0,0.0,+5.6,none at global route (r35); allowed in the ECO and patch global routes,0,17201.7 (final),130448,305.21 x 203.58,r36_patch.rst
 r37,"a69a57c; run r35's databases up to the timing ECO, then make signoff in r35's clone pulled to db87b15: post-route patch with a new global route of every net, final stage, views, the whole sign-off run and the own checks","signoff (whole run: FAIL, routing: one M3 corner spacing)",+23.7,0.0,+0.9,none at global route (r35); allowed in the ECO and patch global routes,1 (sign-off routing check),17202 (final),130448,305.21 x 203.58,r37_guides.rst
+r38,"a69a57c; run r35's databases up to the timing ECO and run r37's patch database, then make signoff in r35's clone pulled to 6f941c9: routing mend of the two nets of r37's corner spacing, final stage with hold path swaps in rounds, views, the whole sign-off run and the own checks",signoff (whole run: PASS),+23.8,0.0,+1.5,none at global route (r35); allowed in the ECO and patch global routes,0,17201.7 (final),130448,305.21 x 203.58,r38_mend.rst

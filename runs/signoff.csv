@@ -8,11 +8,11 @@ precorrector,core_area_um2,62134.2
 precorrector,die_area_um2,64350.9
 precorrector,excepted_endpoints,824
 precorrector,exceptions,18
-precorrector,hold_slack_ns,0.005567
+precorrector,hold_slack_ns,0.001541
 precorrector,max_delays_ns,15
 precorrector,period_ns,1
-precorrector,power_mw,160.026
-precorrector,setup_slack_ns,0.021989
+precorrector,power_mw,160.004
+precorrector,setup_slack_ns,0.023763
 precorrector,synth_cells,111241
 precorrector,timed_endpoints,71322
-precorrector,wire_length_um,883643
+precorrector,wire_length_um,881444

@@ -12,7 +12,7 @@ It is hardened flat, with 18 SRAM macros, and is the first block built with our 
 
 ![Routed design](runs/layout.png)
 
-The picture is the routed design of run r36 (`runs/runs.csv`), drawn by `make picture`'s two commands: the accumulator columns along the
+The picture is the routed design of run r38 (`runs/runs.csv`), drawn by `make picture`'s two commands: the accumulator columns along the
 south edge, the spectra, solution, FFT and twiddle memories in the north row, the capture register
 files as two facing pairs on the east side above the PLL keep-out (hatched, south-east), the filter
 and APB logic to the west. Grey cells are buffers and hold delay cells added by the flow; fillers
@@ -20,84 +20,61 @@ are not drawn.
 
 ## Targets and results
 
-The RTL is at commit a69a57c. Its signed-off layout is run r36 (flow at ddedc10):
-**SIGNOFF PASS** in both modes at every corner, 27 checks, recorded in `runs/r36_patch.rst`.
-Run r37 (`runs/r37_guides.rst`) laid the same RTL out once more from run r35's timing-ECO
-database with the patch stage at db87b15, which gives every net a new global route so that the
-final database's guides meet every pin (CL-16); it ended in **SIGNOFF FAIL** on one M3 corner
-spacing violation (`routing`), with every other check passing, so run r36 stays the signed-off
-layout. The timing ECO's part of the same mend (8604e78) has been run only as a probe that stops
-before its detailed route.
+The RTL is at commit a69a57c. Its signed-off layout is run r38 (`runs/r38_mend.rst`):
+**SIGNOFF PASS** in both modes at every corner, 27 checks. Its stages: synthesis to the timing ECO
+from run r35 (a clean checkout of a69a57c, ECO at a69a57c), the post-route patch from run r37
+(db87b15), then the routing mend, the final stage, the views, the whole sign-off run and the own
+checks at 6f941c9. At 6f941c9 the timing ECO's inputs differ from r35's (8604e78), so a clean
+rebuild at this commit would run an ECO that has not yet run whole and would not give this
+layout; that rebuild has not been made.
 
-Requirement 5 (`check-rc`, the project's own check): its per-layer part is met on run r37 (every
-layer within 3.4% of the extraction); its slack part is missed, 569 of the 1,000 worst endpoints
-more than 15 ps apart, at most 81.6 ps, since the estimate's error is per net (FP-18). On run
-r36's guides the check cannot judge the estimate, and fails (`estimate:pins`, `capacitance:sum`).
-`make signoff` exits with an error for it in every run.
-
-| Figure | Limit or aim | Run r36 (signed off; a69a57c, patch at ddedc10) | Run r37 (a69a57c, patch at db87b15) |
-|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | **SIGNOFF FAIL**, 26 checks pass, `routing` fails (one M3 corner spacing) |
-| Setup at 1.0 GHz, SS, extracted | >= 0; aim +10 ps | +22.0 ps in `func` | +23.7 ps |
-| Hold, extracted | >= 0; aim +5 ps | +5.6 ps at FF, +5.8 at SS, +8.9 at TT, both modes | +0.9 ps |
-| Slew, 320 ps; port buffers | none over; every switching port | none over, worst 289.6 ps at SS; every port | none over; every port |
-| Other sign-off checks | pass | all pass, power 160.0 mW, IR 2.45% | all pass but `routing`, power 160.0 mW, IR 2.45% |
-| Requirement 5, capacitance per layer within 5% | | not judged: guides off 1,000 or more pins, every layer 12.7 to 33.8% under | met, every layer within 3.4% |
-| Requirement 5, 1,000 worst endpoints within 15 ps | | 964 off, at most 152.4 ps, on stale guides | **missed**: 569 off, at most 81.6 ps |
-| Requirement 6, stage margins over 95th-percentile loss | | 140 / 70 / 75 ps against 107.5 / 18.8 / 38.8 (r35's stages) | the same |
-| Own checks (utilization, SLVT, clock slew, reset and scan simulation) | pass | pass: 52.45% start, 57.51% final, SLVT 1.60%, 30 chains shifted | pass: SLVT 1.62% |
-| Stage peak memory | about 40 GB | patch 48.9 GB; ECO 48.9 GB, detailed route 45.6 GB (r35's; not met) | patch 48.7 GB |
-| Time on 8 threads | | r35's 4 h 36 min to the end of the ECO, then patch 97 min, final stage 6 min, views about 20 min, sign-off about 65 min | patch 95 min, final stage 5 min, views about 13 min, sign-off about 76 min |
-
-The larger table gives run r36's figures, the signed-off layout of a69a57c, with the throughput rows
-measured by `make taps-throughput` on a69a57c. Figures on SRAM timing rest on the macros' typical-only
-views and are estimates.
+The table gives run r38's figures, with the throughput rows measured by
+`make taps-throughput` on a69a57c. Figures on SRAM timing rest on the macros' typical-only views
+and are estimates.
 
 | Target (specification's requirements) | Limit | Result | Run, commit |
 |---|---|---|---|
 | Capture pair, `cap_start` to `acc_done` | 10,000 cycles | 8,898 cycles at `TAPS` = 2, 3 and 4 | `make taps-throughput` at a69a57c |
 | Solve and refit of 64 bins, `sv_start` to `rf_done` | 20,000 cycles | 17,812 cycles at `TAPS = 3`; 15,258 at 2 and 19,854 at 4 | `make taps-throughput` at a69a57c |
-| Transmit-to-DAC latency, fixed | 8 cycles | 7 at every word | sign-off bench at a69a57c |
-| Bench runs, coverage, mutants | all pass; 90%; 26 of 30 and 14 of 20 | pass; 99.6% lines, 98.7% branches; 27 of 30 and 17 of 20 | r36 sign-off |
-| Gate-level bench on the synthesized and final netlists, equivalence, LVS | pass | pass (LVS traces the GDS metal to the cells' pins, since the kit has no LVS deck; antenna is not judged, since the kit has no antenna rules) | r36 sign-off (and r37) |
-| Setup at 1.0 GHz, SS, extracted | >= 0 | +22.0 ps in `func` (`shift` at 100 MHz: +5.36 ns) | r36 sign-off, a69a57c |
-| Hold, FF, extracted | >= 0 | +5.6 ps in both modes (+8.9 at TT, +5.8 at SS), SRAM inputs held to 55 ps | r36 sign-off |
-| Slew, 320 ps; capacitance; port buffers | none over; every port | none over, worst 289.6 ps at SS; capacitance at most 15.73 fF against 23.04; every switching port has a buffer | r36 sign-off |
-| Clock slew at TT, 60 ps, register clock pins | none over | 54.1 ps (CK-3) | r36 sign-off, own clock report |
-| Port skew at port registers, 50 ps for `clk` and `obs_clk` | none over | `clk` 31.9 ps at SS and TT, 31.6 at FF; `obs_clk` at most 14.8 ps | r36 sign-off |
-| Static IR drop per rail | 2.5% | VDD 2.45%, VSS 2.33% (DR-9, FP-9, FP-13) | r36 sign-off |
-| DRC (kit deck) and routing rules | none | none | r36 sign-off |
-| Power on the bench's workload | | 160.0 mW, 19.1 mW of it in the clock network | r36 sign-off |
-| Instances | about 50,000 | 111,241 cells synthesized (14,264 um2), 130,448 after the post-route patch | r35 synthesis, r36 |
-| Die area (locked goal since the RTL freeze) | 63,700 to 65,000 um2 | 64,350.9 um2 | r36 sign-off |
-| Starting utilization, cells and macros over the core less the keep-out | 52% | 52.45%, core 305.21 x 203.58 um (1.5:1); 57.51% final | r36, `make check-utilization` |
-| SLVT share | 25% of cells | 1.60% of cells | r36, `make check-vt` |
-| Keep-out 1/5 x 1/3, south-east, no rows and no M1-M7 | | no rows, instances or M1-M7 shapes | `make check-floorplan` in CI; r36 `check-lef` |
-| Scan chains, one domain each, at most 600 flops | | 16,487 flops in 30 chains, longest 583; all 30 shifted in the routed netlist (647 shift clocks) | r36 |
-| Requirement 5: per-layer capacitance within 5%, slack of 1,000 worst endpoints within 15 ps | | per layer **met** on r37's layout, every layer within 3.4%, layers adding up to the whole; slack **missed**, 569 endpoints off by more than 15 ps, at most 81.6 ps (per-net error of the estimate, FP-18). On r36's layout the check fails on guides that miss the pins of turned cells (CL-16). Best attempt on slack, a fit over the worst paths of r21 judged on r22b: 288 off, at most 64.7 ps, not used by the flow | r37 `make check-rc`; `runs/r37/`; records r23 to r26 |
-| Requirement 6: stage margins cover the 95th-percentile loss | | placement 140 ps against 107.5, clock tree 70 against 18.8, global route 75 against 38.8 | r35's stages, `make check-margins` in r36 |
-| Own checks on the final layout: utilization, SLVT, clock slew, reset and scan simulation | pass | pass | r36 |
+| Transmit-to-DAC latency, fixed | 8 cycles | 7 at every word | r38 sign-off bench |
+| Bench runs, coverage, mutants | all pass; 90%; 26 of 30 and 14 of 20 | pass; 99.6% lines, 98.7% branches; 27 of 30 and 17 of 20 | r38 sign-off |
+| Gate-level bench on the synthesized and final netlists, equivalence, LVS | pass | pass (LVS traces the GDS metal to the cells' pins, since the kit has no LVS deck; antenna is not judged, since the kit has no antenna rules) | r38 sign-off |
+| Setup at 1.0 GHz, SS, extracted | >= 0; aim +10 ps | +23.8 ps in `func` (`shift` at 100 MHz: +5.37 ns) | r38 sign-off |
+| Hold, extracted | >= 0; aim +5 ps | +1.5 ps at FF in both modes (+7.7 at SS, +9.2 at TT); the 5 ps aim is missed (CL-3, CL-18); SRAM inputs held to 55 ps | r38 sign-off |
+| Slew, 320 ps; capacitance; port buffers | none over; every port | none over, worst 296.6 ps at FF; capacitance at most 15.16 fF against 23.04; every switching port has a buffer | r38 sign-off |
+| Clock slew at TT, 60 ps, register clock pins | none over | 52.3 ps (CK-3) | r38 sign-off, own clock report |
+| Port skew at port registers, 50 ps for `clk` and `obs_clk` | none over | `clk` 38.2 ps at SS, 37.7 at TT, 37.1 at FF; `obs_clk` at most 14.3 ps | r38 sign-off |
+| Static IR drop per rail | 2.5% | VDD 2.45%, VSS 2.33% (DR-9, FP-9, FP-13) | r38 sign-off |
+| DRC (kit deck) and routing rules | none | none | r38 sign-off |
+| Power on the bench's workload | | 160.0 mW, 19.1 mW of it in the clock network | r38 sign-off |
+| Instances | about 50,000 | 111,241 cells synthesized (14,264 um2), 130,448 after the post-route patch | r35 synthesis, r38 |
+| Die area (locked goal since the RTL freeze) | 63,700 to 65,000 um2 | 64,350.9 um2 | r38 sign-off |
+| Starting utilization, cells and macros over the core less the keep-out | 52% | 52.45%, core 305.21 x 203.58 um (1.5:1); 57.51% final | r38, `make check-utilization` |
+| SLVT share | 25% of cells | 1.62% of cells | r38, `make check-vt` |
+| Keep-out 1/5 x 1/3, south-east, no rows and no M1-M7 | | no rows, instances or M1-M7 shapes | `make check-floorplan` in CI; r38 `check-lef` |
+| Scan chains, one domain each, at most 600 flops | | 16,487 flops in 30 chains, longest 583; all 30 shifted in the routed netlist (647 shift clocks) | r38 |
+| Requirement 5: capacitance per layer within 5% | | **met**: every layer within 3.4% of the extraction (M2 +2.7%, M7 -2.2%, M6 +3.4%), the layers adding up to the whole estimate, every pin on its net's global route | r38 `make check-rc` |
+| Requirement 5: setup slack of the 1,000 worst endpoints within 15 ps | | **missed**: 570 endpoints off by more than 15 ps, at most 81.6 ps, 6.3 ps on average. Cause: the estimate's error is per net (FP-18). Best attempt, a fit over the worst paths of r21 judged on r22b: 288 off, at most 64.7 ps, not used by the flow | r38 `make check-rc`; records r23 to r26 |
+| Requirement 6: stage margins cover the 95th-percentile loss | | placement 140 ps against 107.5, clock tree 70 against 18.8, global route 75 against 38.8 | r35's stages, `make check-margins` in r38 |
+| Own checks on the final layout: utilization, SLVT, clock slew, reset and scan simulation | pass | pass | r38 |
+| Stage peak memory | about 40 GB | not met: patch 48.7 GB (r37), routing mend 45.2 GB, ECO 48.9 GB and detailed route 45.6 GB (r35) | `build/flow/logs/resources.txt` |
 
-The bench, coverage and mutant figures are from the whole sign-off run of r36 on a69a57c; the flow
-figures from the runs named, recorded in `runs/` (`runs/r36_patch.rst`, `runs/r37_guides.rst`,
-`runs/r35_clean_checkout.rst`).
-Run r34 (`runs/r34_clean_checkout.rst`) is the signed-off layout of release 1.0, the RTL before
-a69a57c.
+`make signoff` exits with an error in run r38 for requirement 5's slack part alone
+(`signoff/pending`). The run records in `runs/` give each run's figures (`runs/r38_mend.rst`,
+`runs/r37_guides.rst`, `runs/r36_patch.rst`, `runs/r35_clean_checkout.rst`). Run r34
+(`runs/r34_clean_checkout.rst`) is the signed-off layout of release 1.0, the RTL before a69a57c.
 
 ## Release 1.0
 
 Release 1.0 is commit 4ad0cd6, with the RTL before a69a57c. That RTL misses the 20,000-cycle solve
 and refit at `TAPS = 4` (20,022 cycles in `make taps-throughput-fault`) and can raise a false
-interrupt at a core reset (`make unit-apb_reset_order-fault`). Run r36 signs off the layout of
-a69a57c with the flow at ddedc10, but no release has been cut from it, and `signoff run --release`
-was not run on it.
+interrupt at a core reset (`make unit-apb_reset_order-fault`). Run r38 signs off the layout of
+a69a57c, but no release has been cut from it, and `signoff run --release` was not run on it.
 
 Release 1.0 holds the frozen RTL (25f805f), the testbench and models, the
 constraints of both modes, the flow library and this block's flow files, the sign-off
 configuration, the view targets and the documents. `make signoff` from a clean checkout of it
-gave run r34's figures (`runs/r34_clean_checkout.rst`). The commits after it add only run records and documents: the
-run record, `runs/runs.csv`, `runs/signoff.csv`, the layout picture, the generated port-timing and
-scan-chain tables of the integration notes, the design review and this README.
+gave run r34's figures (`runs/r34_clean_checkout.rst`).
 
 `signoff run signoff/precorrector.toml --release` on run r34's build, in a checkout of 4ad0cd6:
 **SIGNOFF PASS**, 29 checks passing (the lock and the record check against `runs/signoff.csv` of
@@ -174,15 +151,18 @@ Closed:
   recorded orientation after the hold repair's own legalisation has turned it, both stop if any
   pin lies off its global route, and `check-rc` fails on such a pin (EST-0026) and on layer
   estimates more than 0.5% from the whole; on run r36's final database it fails both
-  (`runs/r37/check_rc_on_r36.txt`). Run r37 (patch stage at db87b15) reads every layer within
-  3.4% of the extraction. The ECO's part (8604e78) has run as a probe up to its detailed route.
-- The layout of a69a57c is signed off (run r36, SIGNOFF PASS, 27 checks): the post-route patch
+  (`runs/r37/check_rc_on_r36.txt`). Run r38 reads every layer within 3.4% of the extraction,
+  with every pin on its global route.
+- The layout of a69a57c is signed off (run r38, SIGNOFF PASS, 27 checks): the post-route patch
   stage (`make patch`) buffers `scan_in[0]`, gives the slow loads that the ECO's route left a
   buffer of their own, and holds every input path by at least its margin, after reading the
-  extraction before the constraints so that its port budgets match sign-off's (CL-13, CL-14).
-- Timing and IR drop pass at sign-off, with the closure aims met: setup +11.8 ps at SS in `func`
-  and hold +6.2 ps at FF in both modes in run r34, after the timing ECO and the final stage's
-  setup and hold repair by threshold-voltage swaps (FP-11, FP-15, FP-23, CL-10, CL-11); VDD 2.44%
+  extraction before the constraints so that its port budgets match sign-off's (CL-13, CL-14);
+  the routing mend (`make mend`) routes again the nets of a violation that sign-off's routing
+  check found and the router did not count, and stops unless the router's checker finds none
+  around them (CL-17; the M3 corner spacing of run r37).
+- Timing and IR drop pass at sign-off: setup +23.8 ps at SS in `func` (aim +10 ps) and hold
+  +1.5 ps at FF in both modes in run r38, after the timing ECO and the final stage's setup and
+  hold repair by threshold-voltage swaps (FP-11, FP-15, FP-23, CL-10, CL-11, CL-18); VDD 2.45%
   and VSS 2.33% since the core's M5 straps stand every 5 um per rail and cross the first
   row's rail over each macro (FP-9, FP-13, DR-9).
 - Hold that survives the ECO's route: the ECO puts a delay cell of its own in front of each scan
@@ -205,20 +185,25 @@ Closed:
 
 Open:
 
-- Run r37, the layout of a69a57c with the patch stage's new global routes, fails sign-off on one
-  M3 corner spacing between `_016194_` and `net10876` that the router's own count did not show;
-  an ECO trial that routed the two nets again held 42.4 GB at 30% of the router's first pass and
-  was stopped (CL-2), so the signed-off layout, run r36, keeps the stale guides that
-  requirement 5's check cannot judge. Its hold at sign-off was +0.9 ps, short of the 5 ps aim.
-  The timing ECO at 8604e78 has not run through its detailed route.
+- The hold aim of 5 ps is missed: run r38 holds by +1.5 ps at FF, and the final stage's swaps
+  leave 6 endpoints under 5 ps; the worst are scan inputs of the accumulator's holding
+  registers, fed straight from a neighbouring flop, whose capture leaf buffers are SLVT already
+  (CL-3, CL-18). Runs r34 and r36 met it (+6.2 and +5.6 ps).
+- The timing ECO at 8604e78, which turns the cells back that its hold repair turned (CL-16), has
+  run only as a probe that stops before its detailed route. Run r38 takes run r35's ECO database
+  (ECO at a69a57c) and run r37's patch database; a clean run of the current flow from placement
+  has not been made, and would not give run r38's layout.
+- The routing mend names its nets for one layout, and its check covers only the boxes around
+  them; elsewhere only sign-off's routing check sees a violation that the router did not count
+  (CL-17).
 - The stages up to the ECO still read the constraints before any extraction, so the ECO judges
   input paths on a reference register about 33 ps off sign-off's; the patch stage judges them
   again (CL-15). The
   scan stage still stitches each chain to its scan input without a buffer; the patch stage adds
   it after routing (CL-14).
-- The patch stage routes every net again (97 minutes, 48.9 GB in run r36), since a route among kept
-  wires stopped on an untouched net (CL-2). Run r36 is built on run r35's databases up to the ECO;
-  a clean run through the patch stage from placement has not been made.
+- The patch stage routes every net again (95 minutes, 48.7 GB in run r37), since a route among kept
+  wires stopped on an untouched net (CL-2). The routing mend, which keeps every other net's wires,
+  still took 49 minutes and 45.2 GB for two nets (run r38).
 - At `TAPS = 4` the solve and refit leave 146 cycles of the 20,000 (RT-12), and no accuracy is
   stated for `TAPS` = 2 and 4 (RT-13).
 - The ECO routes every net again, which takes back setup and hold (run r34: 53.8 ps and about
@@ -227,14 +212,15 @@ Open:
   final stage's swaps make it up (run r34), but a run whose route takes back more than the swaps
   can reach would miss; the margin at the ECO stays the first defence.
 - Detailed routing and the ECO peak at 42 to 49 GB on a 48 GB machine with 16 GB of swap,
-  whatever the thread count or allocator (CL-1); in run r34 45.7 and 48.8 GB. The aim of about
+  whatever the thread count or allocator (CL-1); in run r34 45.7 and 48.8 GB, in run r38's
+  mend 45.2 GB. The aim of about
   40 GB is not reached. Nothing large may run beside them.
 - Of the nearest-leaf review's findings, CK-1, CK-8, CK-9 and CK-11 are fixed at the clock tree
   (commit 93c280a, in every run since r30). CK-2 (the distance threshold as a step) stays open,
   and CK-3's rule changes no leaf on r22's placement, so the join that gives 53.5 ps of register
-  clock slew at TT against 60 ps in run r34 stays.
-- Requirement 5's slack part is missed (run r37: 569 of the 1,000 worst endpoints more than
-  15 ps apart, at most 81.6 ps; FP-18, records r23 to r26); its per-layer part is met on r37. The estimate gives
+  clock slew at TT against 60 ps in run r34 (52.3 ps in run r38) stays.
+- Requirement 5's slack part is missed (run r38: 570 of the 1,000 worst endpoints more than
+  15 ps apart, at most 81.6 ps; FP-18, records r23 to r26); its per-layer part is met on r38. The estimate gives
   each pin its own M2 branch to its gcell, so many-load nets come out too fast in resistance, and
   the error is per net, which no per-layer figure reaches. The flow's fit from layer totals leaves
   661 of run r22's 1,000 worst endpoints more than 15 ps off, 608 of run r31's and 605 of run
@@ -272,7 +258,7 @@ KLayout with its Python module, Yosys, Verilator, Icarus Verilog, Python 3 with 
 ```
 make test          # what CI runs: sign-off bench with coverage and mutants, reference tests, unit benches, solve and refit time at each TAPS, flow through placement and its checks
 make model-vectors # regenerate the bench's expected results (after an RTL timing change)
-make gds           # synthesis through detailed route, the timing ECO, the post-route patch, final database and GDS into build/flow
+make gds           # synthesis through detailed route, the timing ECO, the post-route patch, the routing mend, final database and GDS into build/flow
 make views         # hand-off views into build/views, then check-lef on the abstract
 make signoff       # everything above, the whole sign-off run and the project's own checks
 make rc-fit        # fit the parasitic estimate to the last run's extraction (commit the result)
