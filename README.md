@@ -270,9 +270,9 @@ make port-timing RUN=rNN  # regenerate the integration notes' port-timing table 
 `doc/flow.rst` describes the flow library for the next block. Each stage appends its wall time and
 peak memory to `build/flow/logs/resources.txt`.
 
-`build/` may be a link to a cache folder; every result is rebuilt from the committed files.
+`build/` may be a link to a cache folder; `make signoff` rebuilds every result from the committed files. Run r38 itself took its timing-ECO and patch databases from earlier commits, as Targets and results says.
 
-`make test` from a clean clone with an empty HOME (`.ci/run`) passed at commit 3e794af in 25:15, with an ECO trial on the routed database beside it for its first ten minutes, at ddedc10 in 29:25,
+`make test` from a clean clone with an empty HOME (`.ci/run`) passed at commit 2604572 in 34:28 on an otherwise idle machine, at 3e794af in 25:15, with an ECO trial on the routed database beside it for its first ten minutes, at ddedc10 in 29:25,
 beside the views and sign-off run of r36, and at 92ff2c1 in 28:52 beside those of r35 (so neither on an idle machine), and at release 1.0 (4ad0cd6)
 in 27:01 on an otherwise idle machine, as it did at commit 5707095 in 28:38 and at 358f5b2 in 32:54,
 with its parts side by side (`make test -j 9`, flow on 8 threads, sign-off bench on 4 jobs). The
